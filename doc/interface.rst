@@ -289,8 +289,18 @@ Where requests meet
      - Ignored, sets START.
    * - Sector end outside a sector
      - Ignored, sets END, and nothing is saved.
-   * - Valid sample in the 8 cycles from a sector start
+   * - Valid sample in the 8 cycles from a sector start, the start cycle
+       included
      - Dropped, sets LEAD.
+   * - Sector start and sector end in one cycle
+     - Both are judged on the state before that cycle. Inside a sector the
+       end closes it and the start sets START. Outside a sector the start
+       opens one and the end sets END.
+   * - Sector start exactly 511 or 512 cycles after a sector end
+     - At 511 the start sets GAP and is ignored. At 512 it is accepted.
+   * - Sector end before the seed load has finished
+     - The drain waits for the load, and the sector saves and flushes as a
+       sector with no symbols.
    * - Write to CTRL in mid-sector
      - Read back at once, used from the next sector start.
    * - Write one to clear a STATUS bit in the cycle it is set
@@ -314,6 +324,7 @@ Resets
 
 Each reset must be low for at least 16 ``clk`` cycles and 4 ``reg_clk``
 cycles. After ``rst_n`` rises, ``dec_valid``, ``dec_sector_end`` and
-``dec_bits`` are low, no sector is open, and the next sector start is
+``dec_bits`` are low (``dec_bits`` keeps its last value while ``dec_valid`` is
+low during operation), no sector is open, and the next sector start is
 accepted at once. After ``reg_rst_n`` rises, ``reg_ack`` and ``reg_rdata`` are
 low. ``rdb_out`` follows ``rdb_in`` through resets.

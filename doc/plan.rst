@@ -167,6 +167,15 @@ The step in sample units is ``2^-(k+4)``. The update uses decisions two
 symbols behind the newest branch, which is the delay that the error path of
 the pipeline below allows.
 
+Note that truncation toward minus infinity biases every tap downwards,
+because the error is a whole number of samples. At shift ``k`` a tap settles
+about ``(2^k - 1) / 2`` samples below its best value, 1.5 samples (24 LSBs)
+at ``k`` = 2, the reset value, and at ``k`` = 7 a tap drifts down by about
+half an LSB per symbol whatever the signal. The model shows the effect (taps
+27 LSBs low at ``k`` = 2 on the generated channel), and shifts above 4 suit
+only short sectors with good seeds. The rounding rule is the requirements'
+and is kept.
+
 Pipeline
 --------
 
@@ -265,8 +274,8 @@ enable, so the last sector of a read leaves without further samples:
 
 1. Drain: two advances without a sample finish the ACS and coefficient stages
    of the last symbols.
-2. The best final state is found: the smallest path metric, lowest index on
-   equal metrics.
+2. The best final state is found: the smallest path metric by the modulo
+   comparison of the ACS, lowest index on equal metrics.
 3. Save: the best state's set is written back to the seed index of the sector.
 4. Flush: blocks ``c - 3`` and earlier finish as above. For the last three
    blocks (``c`` being the last, holding ``r`` symbols) one backward pass from
@@ -280,7 +289,8 @@ The flush takes at most ``(64 - r) + (r + 64) + 3 x 64 + r`` reads and
 outputs, 384 cycles at ``r`` = 64. With the drain, the search, the save and
 the output pipeline, ``dec_sector_end`` comes within 480 cycles of the sector
 end cycle, which the 512-cycle gap covers. A sector with no symbol saves its
-seed set unchanged and gives ``dec_sector_end`` alone.
+seed taps unchanged, with the bits above them cleared, and gives
+``dec_sector_end`` alone.
 
 The decisions are equivalent to a traceback from state 0 over block ``k + 1``
 for every block ``k`` up to ``c - 3``, and from the best final state for the

@@ -1,0 +1,131 @@
+Lakebed-DET design review
+=========================
+
+The plan was reviewed against the requirements before design work, and again
+later by reading the plan for reset and crossing cases. Each row below is a
+fault that was shown with a concrete case. The fix is the one in the
+specification, and the last column names the bench run (``test=NAME``), the
+flow check or the run record that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - With four registers in the loop (expected sums, branch metrics,
+       decisions and the coefficient store), symbol ``n`` used the sets after
+       ``n - 4`` at full load instead of ``n - 3``.
+     - The coefficient stage forms the partial expected sums of ``n + 1``
+       from the sets it updates in the same advance. The loop holds three
+       registers, and the stage is among the SLVT and LVT cones.
+     - ``test=workload`` bit-exact against the model; placed timing at SS
+       in the placement run record.
+   * - R2
+     - serious
+     - Stages that advanced on their own symbol's valid gave a coefficient
+       age of 2 at half load and 3 after one idle cycle, so the same samples
+       decided differently.
+     - The three loop stages advance together on the entering sample, and a
+       stage that holds no symbol changes no state.
+     - ``test=workload``, ``test=half`` and ``test=gaps`` give identical,
+       bit-exact decisions.
+   * - R3
+     - serious
+     - Decoding block ``b - 2`` while training over ``b - 1`` needed a start
+       state that exists only after the last training read.
+     - Per block period: write ``b``, train ``b - 1``, hold ``b - 2``, decode
+       ``b - 3``. A symbol leaves with the write of the symbol 256 later.
+     - Bit-exact decisions at every block boundary, and the exact latency
+       checked in ``test=sector_ends``.
+   * - R4
+     - serious
+     - A sector ending four symbols into a block left 132 symbols that a
+       traceback from the best state yields newest first, more than the
+       reorder buffer holds. With every unit on valid, the last sector of a
+       read never left.
+     - One backward pass from the best final state records the block
+       boundary states, then the last blocks are decoded oldest first. The
+       flush runs on its own enable, and the 512-cycle minimum gap covers
+       it.
+     - ``test=sector_ends`` (offsets 0, 1, 4 and 63, sectors of 40 and 200
+       symbols, a last sector with no samples after it); ``test=gaps``
+       (minimum gap, and a start inside it).
+   * - R5
+     - serious
+     - The channel reset cleared the read data while its acknowledge
+       crossed to ``reg_clk``, so ``reg_ack`` came with mixed bits.
+     - The channel-side handshake registers are never cleared by the channel
+       reset. Address and data are captured on the request edge.
+     - ``test=reset_channel``: ``rst_n`` in each cycle of a register read
+       and of a write, then an access in the first cycle after it.
+   * - R6
+     - serious
+     - A synchronous reset held through a valid gap never reached registers
+       behind clock gates enabled by valid alone.
+     - Every clock gate's enable includes its domain's synchronized reset.
+     - ``test=reset_channel`` (reset in a valid gap mid-sector); the
+       four-state Icarus simulation after reset.
+   * - R7
+     - serious
+     - A channel reset in mid-sector cleared the seed index, and the next
+       sector end saved an unloaded set into seed 0.
+     - An in-sector flag gates samples, the save and the flush. A sector end
+       outside a sector sets END and saves nothing.
+     - ``test=reset_channel``: reset mid-sector, then a sector end, and the
+       seed store read back.
+   * - R8
+     - medium
+     - With the sector start on the first sample, symbols 0 and 1 used the
+       previous sector's sets.
+     - The start leads the first sample by at least eight cycles. An earlier
+       sample is dropped and sets LEAD.
+     - ``test=lead``: back-to-back sectors with different seeds at the
+       minimum lead, and one with samples inside the lead.
+   * - R9
+     - medium
+     - Every fakeram pin is on one edge, so two seed banks back to back could
+       not share a pin channel.
+     - The seed banks face each other, the west one mirrored, across a
+       channel of at least 10 um.
+     - The floorplan check in CI (macro orientation and pin edges).
+   * - R10
+     - medium
+     - The logic budget of 880 ps holds only with LVT flops, and an
+       ``SDFHx1`` driving the 110 um bus crossing nears the slew limit.
+     - The budget is 849 ps with RVT scan flops. Bus stage one uses
+       ``SDFHx2`` or larger.
+     - Placed timing at SS with scan flops in, in the placement run record.
+       The bus slew after extraction comes with routing and is open.
+   * - R11
+     - serious
+     - A seed write waits in the seed store behind a load. ``reg_rst_n``
+       alone clears the captured address and data, and the write then lands
+       at set 0 with data 0.
+     - The register-port reset never clears the captured request while an
+       access is outstanding. The access finishes, its acknowledge is
+       dropped, and no new request is accepted until then.
+     - ``test=reset_port``: ``reg_rst_n`` in each cycle of a transfer, with
+       a seed write held behind a load.
+   * - R12
+     - serious
+     - ``rst_n`` alone while a seed write is accepted or waiting: the write
+       is either acknowledged without reaching the bank or never
+       acknowledged.
+     - The request stays pending in handshake registers that the channel
+       reset does not clear. The access is carried out from its start after
+       the reset and acknowledged only when done.
+     - ``test=reset_channel``: ``rst_n`` in each cycle of a register write
+       and read.
+
+Found to hold: the 12-bit modulo comparison, the 32-bit decision word and the
+bank accesses per cycle, the trellis indexing and the traceback step, the
+inheritance of sets, the bus crossing's delay and port budgets, the register
+crossings, the area at 53% and the pin counts. Static IR drop, the idle power
+ratio and the SLVT share were not judged from the plan and are measured in the
+flow.

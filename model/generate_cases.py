@@ -1,0 +1,132 @@
+#!/usr/bin/env python3
+# Lakebed-DET test case generator
+
+import argparse
+import pathlib
+import sys
+
+import numpy as np
+
+import channel
+import lakebed_det_model as model
+
+ID_BASE = 0x4C424400
+END_MARK = 0xE0F0E0F0
+UPPER_PATTERN = 0xA5A5A5A5A5A5A5A5
+
+# Scale the seeds away from the channel so that the LMS has work to do
+SEED_MAIN_SCALE = 0.8
+SEED_INTERTRACK_SCALE = 0.0
+
+
+class Case:
+    def __init__(self, random_seed, seeds, sectors):
+        self.random_seed = random_seed
+        self.seeds = seeds
+        self.sectors = sectors
+
+
+# Seeds are (index, pattern above the taps), sectors are (index, CTRL, symbols)
+CASES = {
+    "smoke": Case(
+        random_seed=101,
+        seeds=[(0x00, False)],
+        sectors=[(0x00, 0x21, 300)],
+    ),
+    "workload": Case(
+        random_seed=202,
+        seeds=[(0x12, False), (0x47, True)],
+        sectors=[(0x12, 0x21, 1500), (0x47, 0x21, 1531), (0x12, 0x21, 1478), (0x47, 0x21, 1509)],
+    ),
+    "sector_ends": Case(
+        random_seed=303,
+        seeds=[(0x21, True), (0x22, False), (0x23, False), (0x25, True)],
+        sectors=[
+            (0x21, 0x21, 64 * 3 + 1),
+            (0x22, 0x01, 64 * 4 + 2),
+            (0x23, 0x20, 64 * 4 + 5),
+            (0x21, 0x71, 64 * 3 + 64),
+            (0x25, 0x21, 0),
+            (0x25, 0x31, 40),
+            (0x22, 0x21, 200),
+        ],
+    ),
+    "lead": Case(
+        random_seed=404,
+        seeds=[(0x03, True), (0x14, False), (0x25, False), (0x36, True), (0x47, False), (0x58, False)],
+        sectors=[(0x03, 0x21, 300), (0x14, 0x21, 311), (0x25, 0x21, 289),
+                 (0x36, 0x21, 305), (0x47, 0x21, 296), (0x58, 0x21, 302)],
+    ),
+}
+
+
+def sample_word(sample):
+    return (int(sample[0]) & 0x7F) | (int(sample[1]) & 0x7F) << 7
+
+
+def bit_errors(symbols, data):
+    difference = np.asarray(symbols, dtype=np.int64) ^ np.asarray(data, dtype=np.int64)
+    return int(((difference & 1) + (difference >> 1)).sum())
+
+
+def preload_words(seed_index, taps, with_pattern):
+    response = channel.response_for(seed_index)
+    rows = channel.seed_taps(response, taps, SEED_MAIN_SCALE, SEED_INTERTRACK_SCALE)
+    return channel.seed_words(rows, UPPER_PATTERN if with_pattern else 0)
+
+
+def build_case(name, taps, verbose=False):
+    case = CASES[name]
+    rng = np.random.default_rng(case.random_seed)
+    detector = model.Detector(taps)
+    store = model.SeedStore()
+    words = [ID_BASE | taps, len(case.seeds)]
+
+    # Preload the seed sets
+    for seed_index, with_pattern in case.seeds:
+        seed = preload_words(seed_index, taps, with_pattern)
+        store.write_set(seed_index, seed)
+        words += [seed_index] + seed
+
+    # Run the sectors in order through one seed store
+    words.append(len(case.sectors))
+    total_errors = 0
+    for number, (seed_index, ctrl, length) in enumerate(case.sectors):
+        data, samples = channel.make_sector(channel.response_for(seed_index), length, rng)
+        result = detector.run_sector(samples, seed_index, ctrl, store)
+        errors = bit_errors(result.symbols, data)
+        total_errors += errors
+        words += [seed_index, ctrl, length]
+        words += [sample_word(sample) for sample in samples]
+        words += [int(symbol) for symbol in result.symbols]
+        words += result.saved_words
+        if verbose:
+            print(f"  {name} sector {number}: index {seed_index:#04x} CTRL {ctrl:#04x} "
+                  f"{length} symbols, {errors} bit errors against the channel data")
+
+    words.append(END_MARK)
+    return words, total_errors
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the Lakebed-DET test cases.")
+    parser.add_argument("--taps", type=int, choices=(4, 5, 6), default=6)
+    parser.add_argument("--out", type=pathlib.Path,
+                        default=pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases")
+    arguments = parser.parse_args()
+
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    total_words = 0
+    for name in CASES:
+        print(f"generating {name}.hex with TAPS = {arguments.taps}", flush=True)
+        words, _ = build_case(name, arguments.taps, verbose=True)
+        path = arguments.out / f"{name}.hex"
+        path.write_text("".join(f"{word:08x}\n" for word in words))
+        total_words += len(words)
+        print(f"wrote {path} ({len(words)} words)", flush=True)
+    print(f"done: {total_words} words in {len(CASES)} files")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
