@@ -315,6 +315,10 @@ Where requests meet
    * - Both resets together, overlapping by the minimum length
      - The handshake is cleared on both sides, and an access in flight is
        abandoned. A seed word is written whole or not at all.
+   * - ``reg_rst_n`` falling within a few ns after ``rst_n`` has risen
+     - The port may still see the channel in reset and treat the pair as both
+       resets. The access in flight is then abandoned without an
+       acknowledge, or carried out once. It never runs twice.
    * - Register request during a channel reset, or in the first cycle after
        any reset ends
      - Held by the master and accepted once both domains are out of reset.

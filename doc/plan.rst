@@ -359,7 +359,11 @@ gap.
      - the SRAM contents, the pass-through stages
 
 The port accepts no request while the channel domain is in reset, as seen
-through a two-flop synchronizer of the channel reset. The master holds
+through a two-flop synchronizer of the channel reset, and the channel side
+serves no request until 16 ``clk`` cycles after its reset has ended. The hold
+keeps a port reset that starts just after a channel reset from being taken,
+on the two sides, as one lone reset and as both together, which could run an
+access twice. The master holds
 ``reg_req`` until ``reg_ack``, so a request made during a channel reset is
 accepted when the reset ends.
 

@@ -1,0 +1,66 @@
+# Lakebed-DET scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# Channel clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 32 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Register port clock
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 150 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+# Shift enable
+# Hold scan_en high, so every scan flop takes its scan input and every clock
+# gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The fakeram views are typical only, so their arcs get twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
+
+# Channel ports
+set channel_edge [at_mean_arrival clk]
+set channel_budget [expr {0.30 * 10000}]
+set channel_inputs [get_ports {smp_* rdb_in* scan_en scan_in*}]
+set channel_outputs [get_ports {dec_* rdb_out* scan_out*}]
+set_input_delay {*}$channel_edge -max $channel_budget $channel_inputs
+set_input_delay {*}$channel_edge -min 0 $channel_inputs
+set_output_delay {*}$channel_edge -max $channel_budget $channel_outputs
+set_output_delay {*}$channel_edge -min 0 $channel_outputs
+
+# Register port
+set port_edge [at_mean_arrival reg_clk]
+set port_budget [expr {0.30 * 10000}]
+set port_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_input_delay {*}$port_edge -max $port_budget $port_inputs
+set_input_delay {*}$port_edge -min 0 $port_inputs
+set_output_delay {*}$port_edge -max $port_budget [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$port_edge -min 0 [get_ports {reg_ack reg_rdata*}]
+
+# Resets
+# Both reset pins are asynchronous and end in two-flop synchronizers, so they
+# get a bound of one channel period instead of a port budget, and no hold check.
+set_max_delay 1066.6 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# Register port crossings
+# The two clocks stay asynchronous in shift, and every chain keeps to one
+# domain. The crossings keep their functional bound of one channel period,
+# and hold is not checked.
+set_max_delay 1066.6 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 1066.6 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
