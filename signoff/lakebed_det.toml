@@ -12,7 +12,7 @@ gds = "build/flow/6_final.gds"
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/func_case.sdc"]
 
 [[mode]]
 name = "shift"
@@ -36,3 +36,5 @@ reason = "scan flops are swapped in and stitched into chains on the placed datab
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
