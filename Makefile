@@ -6,7 +6,7 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build/flow
-TAPS ?= 6
+TAPS ?= 4
 THREADS ?= 8
 RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
 
@@ -86,3 +86,5 @@ early: $(BUILD)/3_place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+include tests/tests.mk

@@ -26,6 +26,11 @@ class Case:
         self.sectors = sectors
 
 
+# Park every tap a few LSBs inside the 10-bit range, alternately high and low, so
+# that the fastest LMS step drives taps into both saturation limits
+EXTREME_SEED_INDEX = 0x26
+EXTREME_TAP = 508
+
 # Seeds are (index, pattern above the taps), sectors are (index, CTRL, symbols)
 CASES = {
     "smoke": Case(
@@ -40,7 +45,7 @@ CASES = {
     ),
     "sector_ends": Case(
         random_seed=303,
-        seeds=[(0x21, True), (0x22, False), (0x23, False), (0x25, True)],
+        seeds=[(0x21, True), (0x22, False), (0x23, False), (0x25, True), (EXTREME_SEED_INDEX, False)],
         sectors=[
             (0x21, 0x21, 64 * 3 + 1),
             (0x22, 0x01, 64 * 4 + 2),
@@ -49,6 +54,7 @@ CASES = {
             (0x25, 0x21, 0),
             (0x25, 0x31, 40),
             (0x22, 0x21, 200),
+            (EXTREME_SEED_INDEX, 0x01, 150),
         ],
     ),
     "lead": Case(
@@ -70,6 +76,9 @@ def bit_errors(symbols, data):
 
 
 def preload_words(seed_index, taps, with_pattern):
+    if seed_index == EXTREME_SEED_INDEX:
+        rows = [[EXTREME_TAP * (1 - 2 * ((tap + reader) % 2)) for tap in range(taps)] for reader in (0, 1)]
+        return channel.seed_words(rows, UPPER_PATTERN if with_pattern else 0)
     response = channel.response_for(seed_index)
     rows = channel.seed_taps(response, taps, SEED_MAIN_SCALE, SEED_INTERTRACK_SCALE)
     return channel.seed_words(rows, UPPER_PATTERN if with_pattern else 0)
@@ -110,7 +119,7 @@ def build_case(name, taps, verbose=False):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the Lakebed-DET test cases.")
-    parser.add_argument("--taps", type=int, choices=(4, 5, 6), default=6)
+    parser.add_argument("--taps", type=int, choices=(4, 5, 6), default=4)
     parser.add_argument("--out", type=pathlib.Path,
                         default=pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases")
     arguments = parser.parse_args()

@@ -1,7 +1,7 @@
 // Lakebed-DET detector macro
 
 module lakebed_det #(
-    parameter int TAPS = 6
+    parameter int TAPS = 4
 ) (
     input  logic          clk,
     input  logic          rst_n,
