@@ -104,8 +104,10 @@ is
      - lags 0, 1, 2
      - 120
 
-The sizing parameter ``TAPS`` is 6 unless the synthesis record in ``runs/``
-says otherwise. The ID register reports it.
+The sizing parameter ``TAPS`` is 4. Synthesis at 4, 5 and 6 taps gave about
+67,000, 73,000 and 81,000 cells, all above the planned 50,000, so the smallest
+setting was taken (the synthesis record in ``runs/``). The ID register reports
+it, and the RTL and the model elaborate at every setting.
 
 Branch metrics
 --------------
