@@ -29,6 +29,7 @@ class Case:
 # Park every tap a few LSBs inside the 10-bit range, alternately high and low, so
 # that the fastest LMS step drives taps into both saturation limits
 EXTREME_SEED_INDEX = 0x26
+INVERTED_SEED_INDEX = 0x27
 EXTREME_TAP = 508
 
 # Seeds are (index, pattern above the taps), sectors are (index, CTRL, symbols)
@@ -45,7 +46,8 @@ CASES = {
     ),
     "sector_ends": Case(
         random_seed=303,
-        seeds=[(0x21, True), (0x22, False), (0x23, False), (0x25, True), (EXTREME_SEED_INDEX, False)],
+        seeds=[(0x21, True), (0x22, False), (0x23, False), (0x25, True), (EXTREME_SEED_INDEX, False),
+               (INVERTED_SEED_INDEX, False)],
         sectors=[
             (0x21, 0x21, 64 * 3 + 1),
             (0x22, 0x01, 64 * 4 + 2),
@@ -55,6 +57,7 @@ CASES = {
             (0x25, 0x31, 40),
             (0x22, 0x21, 200),
             (EXTREME_SEED_INDEX, 0x01, 150),
+            (INVERTED_SEED_INDEX, 0x01, 150),
         ],
     ),
     "lead": Case(
@@ -76,8 +79,9 @@ def bit_errors(symbols, data):
 
 
 def preload_words(seed_index, taps, with_pattern):
-    if seed_index == EXTREME_SEED_INDEX:
-        rows = [[EXTREME_TAP * (1 - 2 * ((tap + reader) % 2)) for tap in range(taps)] for reader in (0, 1)]
+    if seed_index in (EXTREME_SEED_INDEX, INVERTED_SEED_INDEX):
+        sign = 1 if seed_index == EXTREME_SEED_INDEX else -1
+        rows = [[sign * EXTREME_TAP * (1 - 2 * ((tap + reader) % 2)) for tap in range(taps)] for reader in (0, 1)]
         return channel.seed_words(rows, UPPER_PATTERN if with_pattern else 0)
     response = channel.response_for(seed_index)
     rows = channel.seed_taps(response, taps, SEED_MAIN_SCALE, SEED_INTERTRACK_SCALE)

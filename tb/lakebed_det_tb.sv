@@ -23,6 +23,13 @@ module lakebed_det_tb;
     localparam int  PortTimeout  = 400;
     localparam int  CaseWords    = 65536;
 
+    // Sector starts from 8 clk cycles before to 2 after the accepting edge
+    localparam int  BehindLoadFirst  = -8;
+    localparam int  BehindLoadTrials = 27;
+
+    // Port resets from 0 to 2 ns after the end of a channel reset
+    localparam int  AfterChannelTrials = 80;
+
     // Register map
     localparam logic [10:0] AddrId     = 11'h000;
     localparam logic [10:0] AddrCtrl   = 11'h001;
@@ -179,6 +186,7 @@ module lakebed_det_tb;
     int          preload_index [$];
     int          preload_at [$];
     logic [31:0] case_id;
+    int          taps = 0;
 
     task automatic load_case(string name);
         string path;
@@ -196,8 +204,9 @@ module lakebed_det_tb;
 
         // Check the header
         case_id = words[0];
-        if (case_id[31:8] != IdBase[31:8]) begin
-            fail($sformatf("%s: first word %08h is not an ID word", path, case_id));
+        taps = int'(case_id[7:0]);
+        if (case_id[31:8] != IdBase[31:8] || taps < 4 || taps > 6) begin
+            fail($sformatf("%s: first word %08h is not an ID word for 4 to 6 taps", path, case_id));
             finish_bench();
         end
 
@@ -226,8 +235,18 @@ module lakebed_det_tb;
             finish_bench();
         end
         $display("%s: read %s, TAPS %0d, %0d seed sets, %0d sectors", test_name, path,
-                 case_id[7:0], preload_index.size(), sectors.size());
+                 taps, preload_index.size(), sectors.size());
+
+        // Match the design to the case
+        reg_check(AddrId, case_id, '1, {"ID against ", path});
     endtask
+
+    // Bits of a seed register word that hold taps, the rest being cleared by a save
+    function automatic logic [31:0] tap_mask(int word);
+        logic [63:0] bank_mask;
+        bank_mask = (64'd1 << (10 * taps)) - 64'd1;
+        return (word % 2 == 0) ? bank_mask[31:0] : bank_mask[63:32];
+    endfunction
 
     function automatic logic [1:0] expected_bits(int s, int i);
         return words[sectors[s].decisions + i][1:0];
@@ -539,6 +558,12 @@ module lakebed_det_tb;
                       $sformatf("saved set of sector %0d (index %02h) word %0d", s, sectors[s].index, word));
         end
     endtask
+
+    // Track the save of a sector with no symbols
+    function automatic void expect_empty_save(int index);
+        for (int word = 0; word < 4; word++)
+            seed_shadow[index][word] &= tap_mask(word);
+    endfunction
 
     // Resets
 
@@ -1035,8 +1060,7 @@ module lakebed_det_tb;
         ack_limit = AccessCycles;
 
         // Reset values
-        reg_check(AddrId, IdBase | 32'(case_id[7:0]), '1, "ID");
-        reg_check(AddrId, case_id, '1, "ID against the case file");
+        reg_check(AddrId, IdBase | 32'(taps), '1, "ID");
         reg_check(AddrCtrl, CtrlReset, '1, "CTRL after reset");
         reg_check(AddrStatus, 32'd0, '1, "STATUS after reset");
 
@@ -1414,8 +1438,6 @@ module lakebed_det_tb;
         seed_fill_random('hD2);
         seed_fill_random('hD3);
         seed_fill_random('hB0);
-        for (int k = 0; k < 4; k += 2)
-            seed_write('hB0, k + 1, seed_shadow['hB0][k + 1] & 32'h0FFFFFFF);
 
         // Sweep reg_rst_n across a write and a read
         $display("%s: reg_rst_n in each reg_clk cycle of a transfer", test_name);
@@ -1503,9 +1525,107 @@ module lakebed_det_tb;
             end
             wait_sector_ends(ends + 1);
             seed_check('hD3, $sformatf("seed set written behind a %s", behind_save ? "save" : "load"));
+            expect_empty_save('hB0);
             seed_check('hB0, "seed set of the empty sector");
         end
+
+        // Sweep the load and the reset around the accepting edge
+        $display("%s: reg_rst_n on the accepting edge of a write behind a load", test_name);
+        for (int trial = 0; trial < BehindLoadTrials; trial++) begin
+            real lead_ns;
+            int  start_offset;
+            lead_ns = 5.3 + 0.5 * (trial % 9) + random_range(0, 20) / 100.0;
+            start_offset = BehindLoadFirst + trial % 11;
+            word = trial % 4;
+            ends = sector_ends_seen;
+            write_behind_load_under_reset('hD3, word, $urandom, lead_ns, start_offset);
+            wait_sector_ends(ends + 1);
+            seed_check('hD3, $sformatf("seed set after a reset %0.2f ns before acceptance, start at %0d",
+                                       lead_ns, start_offset));
+            expect_empty_save('hB0);
+            seed_check('hB0, "seed set of the empty sector");
+        end
+
+        // Sweep a port reset over the first cycles after a channel reset that held a write
+        $display("%s: reg_rst_n after rst_n across a held write", test_name);
+        for (int trial = 0; trial < AfterChannelTrials; trial++)
+            write_across_resets('hD3, trial % 4, $urandom, 0.025 * trial + random_range(0, 24) / 1000.0);
+        seed_check('hD3, "seed set after the writes across both resets");
         finish_status_check("STATUS at the end");
+    endtask
+
+    // A channel reset holds an accepted write, and a port reset follows the channel reset by
+    // delay_ns. Close to the channel reset the pair may act as both resets, so the write is
+    // either abandoned or done once. Either way reg_ack must not come after the port reset,
+    // and the first read after it must find the final value of the word.
+    task automatic write_across_resets(int index, int word, logic [31:0] value, real delay_ns);
+        logic [31:0] old_value;
+        logic [31:0] data;
+        bit          acked;
+
+        old_value = seed_shadow[index][word];
+        fork
+            begin
+                reg_write_word(seed_address(index, word), value);
+                acked = last_acked;
+            end
+            begin
+                @(request_raised);
+                @(posedge reg_clk);
+                #(random_range(10, 90) / 100.0);
+                pulse_resets(1'b1, 1'b0, reset_ns);
+                #(delay_ns);
+                pulse_resets(1'b0, 1'b1, reset_ns);
+            end
+        join
+        reg_read_word(seed_address(index, word), data);
+        if (!last_acked || (data != value && (acked || data != old_value)))
+            fail($sformatf("seed word after a port reset %0.2f ns after rst_n is %08h, written %08h, old %08h%s",
+                           delay_ns, data, value, old_value, acked ? ", write acknowledged" : ""));
+        seed_shadow[index][word] = data;
+
+        // Catch a write that lands after the first read
+        reg_check(seed_address(index, word), data, '1,
+                  $sformatf("seed word read again after a port reset %0.2f ns after rst_n", delay_ns));
+    endtask
+
+    // Accept a seed write at an edge that a port reset has already started toward, while a
+    // sector start holds the write back on the channel side. The access must finish there and
+    // land once, its acknowledge must be dropped, and a read made in the first cycle after the
+    // reset must wait for it.
+    task automatic write_behind_load_under_reset(int index, int word, logic [31:0] value, real lead_ns,
+                                                 int start_offset);
+        real         accept_ns;
+        logic [31:0] data;
+
+        // Leave the gap, then align to reg_clk
+        while (cycle < last_end_cycle + GapCycles)
+            tick();
+        while (port_busy)
+            @(negedge reg_clk);
+        @(negedge reg_clk);
+        accept_ns = $realtime + 2.5 * RegPeriodNs;
+
+        fork
+            begin
+                @(negedge reg_clk);
+                reg_write_word(seed_address(index, word), value);
+            end
+            begin
+                #(accept_ns - lead_ns - $realtime);
+                pulse_resets(1'b0, 1'b1, reset_ns);
+                reg_read_word(seed_address(index, word), data);
+                if (!last_acked || data != value)
+                    fail($sformatf("read in the first cycle after reg_rst_n gave %08h, expected %08h", data, value));
+            end
+            begin
+                #(accept_ns + (start_offset - 1) * period_ns - $realtime);
+                start_sector(0, 1'b0);
+                idle(random_range(0, 3));
+                end_sector(0, 1'b0, 0);
+            end
+        join
+        seed_shadow[index][word] = value;
     endtask
 
     // Offer junk writes to a seed set while a reset holds the port, then one real write
@@ -1688,9 +1808,10 @@ module lakebed_det_tb;
         reset_ns = reset_ns + 0.013;
 
         case (test_name)
-            "half":    watchdog_ns = 40000.0;
-            "gaps":    watchdog_ns = 60000.0;
-            default:   watchdog_ns = 30000.0;
+            "half":       watchdog_ns = 40000.0;
+            "gaps":       watchdog_ns = 60000.0;
+            "reset_port": watchdog_ns = 100000.0;
+            default:      watchdog_ns = 30000.0;
         endcase
         $display("%s: seed %0d, clk period %0.4f ns, minimum reset %0.3f ns", test_name, seed, period_ns, reset_ns);
 
