@@ -15,9 +15,23 @@ STAGE_ENV = FLOW_BUILD=$(BUILD) THREADS=$(THREADS)
 FLOW_SCRIPTS = flow/settings.tcl flow/timing.tcl
 SDC_FILES = constraints/func.sdc
 
-.PHONY: all synth floorplan place ci-flow early check-floorplan check-floorplan-negative clean-flow
+.PHONY: all synth floorplan place chains cts global-route route final signoff ci-flow early \
+	check-floorplan check-floorplan-negative clean-flow FORCE
 
 all: ci-flow
+
+FORCE:
+
+# Content stamps
+# A stage reruns when the content of one of its inputs changes, not when a
+# file is merely newer. Its stamp holds the checksums of those inputs and is
+# rewritten only when they differ, and the stage's output depends on the stamp.
+STAMPS = $(BUILD)/stamps
+define write_stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out FORCE,$^); echo "$(STAMP_EXTRA)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "== $(basename $(@F)): inputs changed"; fi
+endef
 
 # Synthesis
 # ORFS runs Yosys only. DFFHQx4 has no scan twin, and the platform assigns
@@ -37,7 +51,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 synth: $(BUILD)/1_synth.v
 
-$(BUILD)/1_synth.v: $(RTL_FILES) flow/config.mk $(SDC_FILES)
+$(STAMPS)/synth.md5: STAMP_EXTRA = TAPS=$(TAPS)
+$(STAMPS)/synth.md5: $(RTL_FILES) flow/config.mk $(SDC_FILES) FORCE
+	$(write_stamp)
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.md5
 	@echo "== synth: TAPS=$(TAPS), $(words $(RTL_FILES)) RTL files"
 	mkdir -p $(BUILD)
 	$(ORFS) clean_synth
@@ -48,30 +66,129 @@ $(BUILD)/1_synth.v: $(RTL_FILES) flow/config.mk $(SDC_FILES)
 # Floorplan, scan swap and power grid
 floorplan: $(BUILD)/2_pdn.odb
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+$(STAMPS)/floorplan.md5: $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_SCRIPTS) $(SDC_FILES) FORCE
+	$(write_stamp)
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.md5
 	$(STAGE_ENV) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/2_floorplan.log
 
-$(BUILD)/2_scan.odb: $(BUILD)/2_floorplan.odb flow/scan.tcl $(FLOW_SCRIPTS)
+$(STAMPS)/scan.md5: $(BUILD)/2_floorplan.odb flow/scan.tcl $(FLOW_SCRIPTS) FORCE
+	$(write_stamp)
+
+$(BUILD)/2_scan.odb: $(STAMPS)/scan.md5
 	$(STAGE_ENV) $(OPENROAD) flow/scan.tcl 2>&1 | tee $(BUILD)/2_scan.log
 
-$(BUILD)/2_pdn.odb: $(BUILD)/2_scan.odb flow/pdn.tcl $(FLOW_SCRIPTS)
+$(STAMPS)/pdn.md5: $(BUILD)/2_scan.odb flow/pdn.tcl $(FLOW_SCRIPTS) FORCE
+	$(write_stamp)
+
+$(BUILD)/2_pdn.odb: $(STAMPS)/pdn.md5
 	$(STAGE_ENV) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/2_pdn.log
 
-# Placement
+# Placement and scan chains
 place: $(BUILD)/3_place.odb
 
-$(BUILD)/3_place.odb: $(BUILD)/2_pdn.odb flow/place.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+$(STAMPS)/place.md5: $(BUILD)/2_pdn.odb flow/place.tcl $(FLOW_SCRIPTS) $(SDC_FILES) FORCE
+	$(write_stamp)
+
+$(BUILD)/3_place.odb: $(STAMPS)/place.md5
 	$(STAGE_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/3_place.log
 
+chains: $(BUILD)/3_chains.odb
+
+$(STAMPS)/chains.md5: $(BUILD)/3_place.odb flow/scan_chains.tcl flow/netlist.tcl $(FLOW_SCRIPTS) $(SDC_FILES) FORCE
+	$(write_stamp)
+
+$(BUILD)/3_chains.odb: $(STAMPS)/chains.md5
+	$(STAGE_ENV) $(OPENROAD) flow/scan_chains.tcl 2>&1 | tee $(BUILD)/3_chains.log
+
+# Clock tree
+LATE_SCRIPTS = $(FLOW_SCRIPTS) flow/corners.tcl flow/netlist.tcl
+
+cts: $(BUILD)/4_cts.odb
+
+$(STAMPS)/cts.md5: $(BUILD)/3_chains.odb flow/cts.tcl $(LATE_SCRIPTS) $(SDC_FILES) FORCE
+	$(write_stamp)
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts.md5
+	$(STAGE_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/4_cts.log
+
+# Routing
+global-route: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_route.odb
+
+$(STAMPS)/global_route.md5: $(BUILD)/4_cts.odb flow/global_route.tcl $(LATE_SCRIPTS) $(SDC_FILES) FORCE
+	$(write_stamp)
+
+$(BUILD)/5_1_grt.odb: $(STAMPS)/global_route.md5
+	$(STAGE_ENV) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/5_1_grt.log
+
+$(STAMPS)/route.md5: $(BUILD)/5_1_grt.odb flow/route.tcl $(LATE_SCRIPTS) $(SDC_FILES) FORCE
+	$(write_stamp)
+
+$(BUILD)/5_route.odb: $(STAMPS)/route.md5
+	$(STAGE_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/5_route.log
+
+# Final database, netlist and GDS
+# The GDS is streamed from the DEF with the platform's KLayout technology,
+# whose LEF paths are written relative to the build folder. The platform
+# ships no layout for the fakeram macros, so they stay empty cells.
+final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
+
+$(STAMPS)/final.md5: $(BUILD)/5_route.odb flow/final.tcl $(LATE_SCRIPTS) $(SDC_FILES) FORCE
+	$(write_stamp)
+
+$(BUILD)/6_final.odb: $(STAMPS)/final.md5
+	$(STAGE_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/6_final.log
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(STAMPS)/gds.md5: $(BUILD)/6_final.def FORCE
+	$(write_stamp)
+
+$(BUILD)/6_final.gds: $(STAMPS)/gds.md5
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(BUILD)/klayout.lyt \
+		--lef-files $(LEF_FILES) \
+		--reference-dir $(BUILD)
+	GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=lakebed_det \
+		-rd in_def=$(BUILD)/6_final.def \
+		-rd in_files="$(GDS_FILES)" \
+		-rd seal_file="" \
+		-rd out_file=$@ \
+		-rd tech_file=$(BUILD)/klayout.lyt \
+		-rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/6_gds.log
+
+$(STAMPS)/picture.md5: $(BUILD)/6_final.gds $(BUILD)/6_final.def flow/layout_picture.py FORCE
+	$(write_stamp)
+
+$(BUILD)/6_final.png: $(STAMPS)/picture.md5
+	klayout -zz -rd gds=$(BUILD)/6_final.gds -rd def_file=$(BUILD)/6_final.def \
+		-rd lef_dir=$(PLATFORM_DIR)/lef -rd out=$@ -r flow/layout_picture.py 2>&1 | tee $(BUILD)/6_picture.log
+
+doc/layout.png: $(BUILD)/6_final.png
+	cp $< $@
+
+# Sign-off
+signoff: final
+	signoff run signoff/lakebed_det.toml
+
 # Checks
-check-floorplan: $(BUILD)/3_place.odb
+check-floorplan: $(BUILD)/3_chains.odb
 	$(STAGE_ENV) $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
 
-# The check must reject a copy of the placed database with one decision bank
-# turned back to R0.
-check-floorplan-negative: $(BUILD)/3_place.odb
+# The check must reject a copy of the stitched database with one decision
+# bank turned back to R0.
+check-floorplan-negative: $(BUILD)/3_chains.odb
 	$(STAGE_ENV) $(OPENROAD) flow/unmirror_bank.tcl 2>&1 | tee $(BUILD)/unmirror_bank.log
-	@if $(STAGE_ENV) CHECK_ODB=$(BUILD)/negative/3_place.odb $(OPENROAD) flow/check_floorplan.tcl \
+	@if $(STAGE_ENV) CHECK_ODB=$(BUILD)/negative/3_chains.odb $(OPENROAD) flow/check_floorplan.tcl \
 	    > $(BUILD)/negative/check_floorplan.log 2>&1; then \
 	  echo "check-floorplan-negative: FAIL, the check accepted an unmirrored bank"; exit 1; \
 	else \
@@ -81,10 +198,11 @@ check-floorplan-negative: $(BUILD)/3_place.odb
 
 ci-flow: check-floorplan check-floorplan-negative
 
-early: $(BUILD)/3_place.odb
-	signoff run signoff/lakebed_det.toml --early $(BUILD)/3_place.odb
+early: $(BUILD)/3_chains.odb
+	signoff run signoff/lakebed_det.toml --early $(BUILD)/3_chains.odb
 
 clean-flow:
 	rm -rf $(BUILD)
 
 include tests/tests.mk
+include scripts/scripts.mk

@@ -1,0 +1,146 @@
+# Lakebed-DET own sign-off scripts
+
+SCRIPTS_ODB ?= build/flow/6_final.odb
+SCRIPTS_NETLIST ?= build/flow/6_final.v
+SCRIPTS_THREADS ?= 4
+SCRIPTS_RUN = openroad -no_init -no_splash -exit -threads $(SCRIPTS_THREADS)
+SCRIPTS_VERILATE = verilator --binary --timing -j $(SCRIPTS_THREADS) -Wno-fatal -Wno-lint -Wno-style
+SCRIPTS_CELLS = build/scripts/cells.v
+SCRIPTS_MODELS = $(wildcard tb/models/*.v)
+PYTHON ?= /usr/bin/python3
+
+.PHONY: scripts scripts-negative vt_share vt_share-negative power_ratio power_ratio-negative
+.PHONY: clock_slew clock_slew-negative scan_shift scan_shift-negative scripts-force
+
+scripts: vt_share power_ratio clock_slew scan_shift
+scripts-negative: vt_share-negative power_ratio-negative clock_slew-negative scan_shift-negative
+
+# Inputs of each run
+# The database and netlist are never prerequisites, because the Makefile has
+# rules for the flow's own outputs and would start the flow to make them.
+# This file records their paths and times instead, and changes only when
+# one of them does.
+SCRIPTS_STAMP = $(SCRIPTS_ODB) $$(stat -c %Y $(SCRIPTS_ODB) 2>/dev/null) $(SCRIPTS_NETLIST) $$(stat -c %Y $(SCRIPTS_NETLIST) 2>/dev/null)
+
+build/scripts/%/inputs: scripts-force
+	mkdir -p $(@D)
+	echo "$(SCRIPTS_STAMP)" | cmp -s - $@ || echo "$(SCRIPTS_STAMP)" > $@
+
+scripts-force:
+
+# Netlist and cell models for simulation
+# The netlist is written here only when SCRIPTS_NETLIST names this file, to
+# work on a database from before the flow writes its own.
+build/scripts/netlist.v: build/scripts/netlist/inputs
+	test -f $(SCRIPTS_ODB) || { echo "scripts: FAIL, no database $(SCRIPTS_ODB)"; exit 1; }
+	echo "read_db $(SCRIPTS_ODB); write_verilog $@" > build/scripts/netlist.tcl
+	$(SCRIPTS_RUN) build/scripts/netlist.tcl
+
+$(SCRIPTS_CELLS): scripts/cell_models.py $(SCRIPTS_MODELS)
+	mkdir -p build/scripts
+	$(PYTHON) scripts/cell_models.py --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell \
+	  --gate tb/models/ICGx1_ASAP7_75t_R.v --out $@
+
+# SLVT share and utilization
+vt_share:
+	mkdir -p build/scripts/vt_share
+	SCRIPTS_ODB=$(SCRIPTS_ODB) $(SCRIPTS_RUN) scripts/vt_share.tcl 2>&1 | tee build/scripts/vt_share/vt_share.log
+
+vt_share-negative:
+	mkdir -p build/scripts/vt_share
+	@if SLVT_LIMIT_PCT=5 SCRIPTS_ODB=$(SCRIPTS_ODB) $(SCRIPTS_RUN) scripts/vt_share.tcl \
+	    > build/scripts/vt_share/negative.log 2>&1; then \
+	  echo "vt_share-negative: FAIL, the script passed an SLVT limit of 5%"; exit 1; \
+	elif grep "^vt_share: FAIL, SLVT" build/scripts/vt_share/negative.log; then \
+	  echo "vt_share-negative: PASS, the script failed an SLVT limit of 5%"; \
+	else \
+	  tail -1 build/scripts/vt_share/negative.log; \
+	  echo "vt_share-negative: FAIL, the script stopped before judging the share"; exit 1; \
+	fi
+
+# Power ratios
+POWER_DIR = build/scripts/power_ratio
+
+$(POWER_DIR)/obj/sim: $(POWER_DIR)/inputs $(SCRIPTS_CELLS) $(SCRIPTS_MODELS) tb/lakebed_det_tb.sv scripts/power_dump.sv
+	test -f $(SCRIPTS_NETLIST) || { echo "power_ratio: FAIL, no netlist $(SCRIPTS_NETLIST)"; exit 1; }
+	rm -rf $(POWER_DIR)/obj
+	mkdir -p $(POWER_DIR)
+	@echo "power_ratio: building the gate-level bench on $(SCRIPTS_NETLIST)"
+	$(SCRIPTS_VERILATE) --trace --trace-underscore --trace-depth 3 --Mdir $(POWER_DIR)/obj -o sim --top-module power_bench \
+	  scripts/power_dump.sv tb/lakebed_det_tb.sv $(SCRIPTS_NETLIST) \
+	  $(SCRIPTS_CELLS) $(SCRIPTS_MODELS) > $(POWER_DIR)/verilate.log 2>&1
+
+# Run one bench test and keep its activity window
+$(POWER_DIR)/%.window.vcd: $(POWER_DIR)/obj/sim scripts/vcd_window.py
+	@echo "power_ratio: simulating test=$*"
+	$(POWER_DIR)/obj/sim +verilator+quiet +test=$* +dump=$(POWER_DIR)/$*.vcd > $(POWER_DIR)/$*.log 2>&1
+	@grep -q "^BENCH PASS" $(POWER_DIR)/$*.log && ! grep -q "BENCH FAIL" $(POWER_DIR)/$*.log || \
+	  { tail -3 $(POWER_DIR)/$*.log; echo "power_ratio: FAIL, test=$* does not pass on the netlist"; exit 1; }
+	$(PYTHON) scripts/vcd_window.py --log $(POWER_DIR)/$*.log --vcd $(POWER_DIR)/$*.vcd --out $@
+	rm $(POWER_DIR)/$*.vcd
+
+POWER_WINDOWS = $(POWER_DIR)/workload.window.vcd $(POWER_DIR)/half.window.vcd $(POWER_DIR)/idle.window.vcd
+POWER_RUN = SCRIPTS_ODB=$(SCRIPTS_ODB) RUN_DIR=$(POWER_DIR) FLOW_HOME=$(FLOW_HOME) $(SCRIPTS_RUN) scripts/power_ratio.tcl
+
+power_ratio: $(POWER_WINDOWS)
+	$(POWER_RUN) 2>&1 | tee $(POWER_DIR)/power_ratio.log
+
+power_ratio-negative: $(POWER_WINDOWS)
+	@if IDLE_LIMIT=0.001 $(POWER_RUN) > $(POWER_DIR)/negative.log 2>&1; then \
+	  echo "power_ratio-negative: FAIL, the script passed an idle limit of 0.1%"; exit 1; \
+	elif grep "^power_ratio: FAIL, idle" $(POWER_DIR)/negative.log; then \
+	  echo "power_ratio-negative: PASS, the script failed an idle limit of 0.1%"; \
+	else \
+	  tail -1 $(POWER_DIR)/negative.log; \
+	  echo "power_ratio-negative: FAIL, the script stopped before judging the ratios"; exit 1; \
+	fi
+
+# Clock-path slew
+clock_slew:
+	SCRIPTS_ODB=$(SCRIPTS_ODB) FLOW_HOME=$(FLOW_HOME) THREADS=$(SCRIPTS_THREADS) scripts/clock_slew.sh
+
+# A copy of the functional SDC with a 10 ps clock-path limit must fail.
+clock_slew-negative:
+	mkdir -p build/scripts/clock_slew
+	{ cat constraints/func.sdc; echo "set_max_transition 10 -clock_path [all_clocks]"; } \
+	  > build/scripts/clock_slew/negative.sdc
+	@if SCRIPTS_ODB=$(SCRIPTS_ODB) FLOW_HOME=$(FLOW_HOME) THREADS=$(SCRIPTS_THREADS) \
+	    CLOCK_SLEW_MODES="func:build/scripts/clock_slew/negative.sdc,constraints/func_case.sdc" \
+	    scripts/clock_slew.sh > build/scripts/clock_slew/negative.log 2>&1; then \
+	  echo "clock_slew-negative: FAIL, the script passed a 10 ps clock-path limit"; exit 1; \
+	elif grep "over the 10 ps limit" build/scripts/clock_slew/negative.log; then \
+	  echo "clock_slew-negative: PASS, the script failed a 10 ps clock-path limit"; \
+	else \
+	  tail -3 build/scripts/clock_slew/negative.log; \
+	  echo "clock_slew-negative: FAIL, the script stopped before measuring"; exit 1; \
+	fi
+
+# Scan shift
+SCAN_DIR = build/scripts/scan_shift
+
+$(SCAN_DIR)/chains.txt: $(SCAN_DIR)/inputs scripts/scan_chains.tcl
+	mkdir -p $(SCAN_DIR)
+	SCRIPTS_ODB=$(SCRIPTS_ODB) CHAIN_FILE=$@ $(SCRIPTS_RUN) scripts/scan_chains.tcl 2>&1 | tee $(SCAN_DIR)/chains.log
+
+$(SCAN_DIR)/obj/sim: $(SCAN_DIR)/inputs $(SCRIPTS_CELLS) $(SCRIPTS_MODELS) scripts/scan_shift_tb.sv
+	test -f $(SCRIPTS_NETLIST) || { echo "scan_shift: FAIL, no netlist $(SCRIPTS_NETLIST)"; exit 1; }
+	rm -rf $(SCAN_DIR)/obj
+	@echo "scan_shift: building the shift bench on $(SCRIPTS_NETLIST)"
+	$(SCRIPTS_VERILATE) --Mdir $(SCAN_DIR)/obj -o sim --top-module scan_shift_tb \
+	  scripts/scan_shift_tb.sv $(SCRIPTS_NETLIST) $(SCRIPTS_CELLS) $(SCRIPTS_MODELS) > $(SCAN_DIR)/verilate.log 2>&1
+
+scan_chain_args = $(shell awk '{printf "+length%s=%s +invert%s=%s ", $$1, $$2$(2), $$1, $$3}' $(1))
+
+scan_shift: $(SCAN_DIR)/chains.txt $(SCAN_DIR)/obj/sim
+	$(SCAN_DIR)/obj/sim +verilator+quiet $(call scan_chain_args,$<) 2>&1 | tee $(SCAN_DIR)/scan_shift.log
+	grep -q "^scan_shift: PASS" $(SCAN_DIR)/scan_shift.log
+
+# Every chain declared one flop longer than it is must fail.
+scan_shift-negative: $(SCAN_DIR)/chains.txt $(SCAN_DIR)/obj/sim
+	$(SCAN_DIR)/obj/sim +verilator+quiet $(call scan_chain_args,$<,+1) > $(SCAN_DIR)/negative.log 2>&1 || true
+	@if grep "^scan_shift: FAIL, [0-9]* of" $(SCAN_DIR)/negative.log; then \
+	  echo "scan_shift-negative: PASS, the shift failed with every chain one flop too long"; \
+	else \
+	  tail -1 $(SCAN_DIR)/negative.log; \
+	  echo "scan_shift-negative: FAIL, the shift did not reject chains one flop too long"; exit 1; \
+	fi
