@@ -177,8 +177,13 @@ doc/layout.png: $(BUILD)/6_final.png
 	cp $< $@
 
 # Sign-off
+# Run the whole sign-off, then the project's own scripts on the final views.
+# Both run even when the first fails, and the target fails if either did.
 signoff: final
-	signoff run signoff/lakebed_det.toml
+	status=0; \
+	signoff run signoff/lakebed_det.toml || status=1; \
+	$(MAKE) --no-print-directory -k scripts scripts-negative || status=1; \
+	exit $$status
 
 # Checks
 check-floorplan: $(BUILD)/3_chains.odb

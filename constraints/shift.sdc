@@ -32,10 +32,14 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
 
 # Channel ports
+# Chain 0 holds the reg_clk flops, so scan_in[0] and scan_out[0] are timed
+# with the register port.
 set channel_edge [at_mean_arrival clk]
 set channel_budget [expr {0.30 * 10000}]
-set channel_inputs [get_ports {smp_* rdb_in* scan_en scan_in*}]
-set channel_outputs [get_ports {dec_* rdb_out* scan_out*}]
+set channel_inputs [get_ports {smp_* rdb_in* scan_en
+    scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set channel_outputs [get_ports {dec_* rdb_out*
+    scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$channel_edge -max $channel_budget $channel_inputs
 set_input_delay {*}$channel_edge -min 0 $channel_inputs
 set_output_delay {*}$channel_edge -max $channel_budget $channel_outputs
@@ -44,11 +48,12 @@ set_output_delay {*}$channel_edge -min 0 $channel_outputs
 # Register port
 set port_edge [at_mean_arrival reg_clk]
 set port_budget [expr {0.30 * 10000}]
-set port_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set port_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata* scan_in[0]}]
+set port_outputs [get_ports {reg_ack reg_rdata* scan_out[0]}]
 set_input_delay {*}$port_edge -max $port_budget $port_inputs
 set_input_delay {*}$port_edge -min 0 $port_inputs
-set_output_delay {*}$port_edge -max $port_budget [get_ports {reg_ack reg_rdata*}]
-set_output_delay {*}$port_edge -min 0 [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$port_edge -max $port_budget $port_outputs
+set_output_delay {*}$port_edge -min 0 $port_outputs
 
 # Resets
 # Both reset pins are asynchronous and end in two-flop synchronizers, so they

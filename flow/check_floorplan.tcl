@@ -1,8 +1,9 @@
 # Floorplan and scan check
 
 source flow/settings.tcl
+source flow/netlist.tcl
 
-set database $build_dir/3_place.odb
+set database $build_dir/3_chains.odb
 if {[info exists ::env(CHECK_ODB)]} {
     set database $::env(CHECK_ODB)
 }
@@ -317,6 +318,58 @@ foreach inst [$block getInsts] {
 result scan/flops [expr {$scan_flops > 0 && [llength $plain] == 0}] \
     "$scan_flops scan flops, [llength $plain] other registers or open scan pins [lrange $plain 0 3]"
 result scan/stage_one_drive [expr {[llength $weak] == 0}] "[llength $weak] stage-one flops below SDFHx2"
+
+# Scan chains
+# Each chain is traced from its scan_in port, through any buffers, from
+# flop to flop until it reaches its scan_out port.
+set chain_limit 1000
+set chained {}
+set chain_count 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
+        continue
+    }
+    incr chain_count
+    set flops {}
+    set problem ""
+    set loads [scan_loads [$bterm getNet]]
+    while {$problem eq ""} {
+        if {[llength $loads] != 1} {
+            set problem "[llength $loads] scan loads after [llength $flops] flops"
+        } elseif {[string match port:* [lindex $loads 0]]} {
+            if {[lindex $loads 0] ne "port:scan_out\[$index\]"} {
+                set problem "ends on [string range [lindex $loads 0] 5 end]"
+            }
+            break
+        } else {
+            set flop [lindex $loads 0]
+            if {[dict exists $chained $flop] || [llength $flops] > 2 * $chain_limit} {
+                set problem "loops at [$flop getName]"
+                break
+            }
+            dict set chained $flop $index
+            lappend flops $flop
+            set loads [scan_loads [[$flop findITerm QN] getNet]]
+        }
+    }
+    set domains {}
+    foreach flop $flops {
+        dict set domains [clock_root [[$flop findITerm CLK] getNet]] 1
+    }
+    set last [expr {[llength $flops] > 0 ? [[lindex $flops end] getName] : "nothing"}]
+    result chain/$index [expr {$problem eq "" && [llength $flops] > 0 && [llength $flops] < $chain_limit &&
+        [dict size $domains] == 1 && ![is_sync_first_stage $last]}] \
+        "[llength $flops] flops, clocks [dict keys $domains], last $last $problem"
+}
+result chain/count [expr {$chain_count == 8}] "$chain_count chains"
+set unchained {}
+foreach flop [scan_flops] {
+    if {![dict exists $chained $flop]} {
+        lappend unchained [$flop getName]
+    }
+}
+result chain/every_flop [expr {[llength $unchained] == 0}] \
+    "[dict size $chained] flops on chains, [llength $unchained] off them [lrange $unchained 0 3]"
 
 # Routing layers
 set layer_numbers {M1 1 M2 2 M3 3 M4 4 M5 5 M6 6 M7 7}

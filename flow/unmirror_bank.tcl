@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 
-read_db $build_dir/3_place.odb
+read_db $build_dir/3_chains.odb
 
 # Turn the first mirrored decision bank back to R0 in place
 set block [ord::get_db_block]
@@ -26,5 +26,5 @@ if {$turned eq ""} {
 puts "unmirror_bank: $turned is now R0"
 
 file mkdir $build_dir/negative
-write_db $build_dir/negative/3_place.odb
-puts "unmirror_bank: wrote $build_dir/negative/3_place.odb"
+write_db $build_dir/negative/3_chains.odb
+puts "unmirror_bank: wrote $build_dir/negative/3_chains.odb"

@@ -1,0 +1,120 @@
+Flow runs
+=========
+
+Every run that decided something is listed here, failed ones too. Setup
+figures are at SS and hold figures at FF, with ideal clocks before the clock
+tree and propagated clocks after it. Up to the global route they rest on
+estimated parasitics. Area is the standard-cell and macro area reported by
+OpenROAD, with the utilization of the core in parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Record
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - Synthesis at TAPS 4, 5 and 6
+     - Synthesis at TAPS 4, 5 and 6
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 10,615, 11,245 and 12,151
+   * - Placement at TAPS 6
+     - Placement at TAPS 4
+     - placement
+     - -217.9
+     - -151,669
+     - not timed
+     - none
+     - none
+     - 15,049 (62%)
+   * - Placement at TAPS 4
+     - Placement at TAPS 4
+     - placement
+     - +0.4
+     - 0.0
+     - not timed
+     - none
+     - none
+     - 11,280 (56%)
+   * - Scan chains at TAPS 4
+     - Scan chains at TAPS 4
+     - scan chains
+     - -13.9
+     - -150.1
+     - not timed
+     - none
+     - none
+     - 11,068 (55%)
+   * - Clock tree, SRAMs on leaf nets
+     - Clock tree at TAPS 4
+     - clock tree, stopped in setup repair
+     - -217.2
+     - -37,461
+     - -111.1
+     - none
+     - none
+     - not reported
+   * - Clock tree, SRAM buffers
+     - Clock tree at TAPS 4
+     - clock tree, ended in the report, no database
+     - +1.0
+     - 0.0
+     - +6.3
+     - none
+     - none
+     - not reported
+   * - Clock tree, final script
+     - Clock tree at TAPS 4
+     - clock tree
+     - +1.0
+     - 0.0
+     - +6.3
+     - none
+     - none
+     - 11,286 (56%)
+   * - Global route
+     - Routing at TAPS 4
+     - global route
+     - +0.1
+     - 0.0
+     - +9.3
+     - 0
+     - none
+     - 11,295 (56%)
+   * - Detailed route, first start
+     - Routing at TAPS 4
+     - stopped with DRT-0510 before routing
+     - +0.1
+     - 0.0
+     - +7.7
+     - 0
+     - not routed
+     - 11,295 (56%)
+   * - Detailed route, second start
+     - Routing at TAPS 4
+     - detailed route, stopped in the fill with DPL-0050, no database
+     - +0.1
+     - 0.0
+     - +7.7
+     - 0
+     - 0
+     - 11,295 (56%)
+   * - Detailed route, third start
+     - Routing at TAPS 4
+     - final views and GDS
+     - -28.4 (extracted)
+     - -179.8 (extracted)
+     - +1.9 (extracted)
+     - 0
+     - 0
+     - 11,295 (56%)
