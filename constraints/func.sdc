@@ -52,16 +52,27 @@ set_output_delay {*}$port_edge -min 0 [get_ports {reg_ack reg_rdata*}]
 # Scan ports
 # scan_en is left free here so that the flow repairs hold on the shift paths too.
 # The sign-off mode lists add its case analysis.
+# Chain 0 holds the reg_clk flops, so scan_in[0] and scan_out[0] are timed
+# against reg_clk, as in shift mode.
 set scan_budget [expr {0.30 * 1066.6}]
-set_input_delay {*}$channel_edge -max $scan_budget [get_ports {scan_en scan_in*}]
-set_input_delay {*}$channel_edge -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$channel_edge -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$channel_edge -min 0 [get_ports scan_out*]
+set channel_scan_inputs [get_ports {scan_en scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set channel_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$channel_edge -max $scan_budget $channel_scan_inputs
+set_input_delay {*}$channel_edge -min 0 $channel_scan_inputs
+set_output_delay {*}$channel_edge -max $scan_budget $channel_scan_outputs
+set_output_delay {*}$channel_edge -min 0 $channel_scan_outputs
+
+set port_scan_budget [expr {0.30 * 5000}]
+set_input_delay {*}$port_edge -max $port_scan_budget [get_ports {scan_in[0]}]
+set_input_delay {*}$port_edge -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$port_edge -max $port_scan_budget [get_ports {scan_out[0]}]
+set_output_delay {*}$port_edge -min 0 [get_ports {scan_out[0]}]
 
 # Resets
 # Both reset pins are asynchronous and end in two-flop synchronizers, so they
 # get a bound of one channel period instead of a port budget, and no hold check.
 set_max_delay 1066.6 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+# Skip hold on the asynchronous reset pins
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # Register port crossings
@@ -70,6 +81,9 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # two receiving cycles around them. One channel period bounds every path
 # between the clocks, and hold is not checked.
 set_max_delay 1066.6 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# Bound the acknowledge, read data and reset flag into reg_clk alike
 set_max_delay 1066.6 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# Skip hold on the synchronized crossings into clk
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# Skip hold on the synchronized crossings into reg_clk
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -59,6 +59,7 @@ set_output_delay {*}$port_edge -min 0 $port_outputs
 # Both reset pins are asynchronous and end in two-flop synchronizers, so they
 # get a bound of one channel period instead of a port budget, and no hold check.
 set_max_delay 1066.6 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+# Skip hold on the asynchronous reset pins
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # Register port crossings
@@ -66,6 +67,9 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # domain. The crossings keep their functional bound of one channel period,
 # and hold is not checked.
 set_max_delay 1066.6 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# Bound the acknowledge, read data and reset flag into reg_clk alike
 set_max_delay 1066.6 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# Skip hold on the synchronized crossings into clk
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# Skip hold on the synchronized crossings into reg_clk
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

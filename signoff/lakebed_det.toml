@@ -38,3 +38,33 @@ mode = "func"
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.stage1_q"]
+modes = ["func"]
+reason = "the channel reset pin enters its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_port.u_reset_sync.stage1_q", "u_regs.u_port_reset_sync.stage1_q"]
+modes = ["func"]
+reason = "the port reset pin enters a synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_toggle", "u_regs.ack_toggle", "u_regs.channel_in_reset"]
+reason = "request and acknowledge toggles and the channel reset flag, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_wdata", "u_reg_port.request_address", "u_reg_port.request_write"]
+reason = "held from the accepting edge until the acknowledge returns, and read only after the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+reason = "held from the acknowledge toggle until the next request, and captured only after the synchronized acknowledge"
