@@ -433,7 +433,28 @@ Floorplan
 ---------
 
 The outline is 1.5:1 with its long sides north and south, sized at the first
-synthesis at 53% utilization of cell and macro area, and fixed at RTL freeze.
+synthesis at ``TAPS`` = 4 at 53% utilization of cell and macro area
+(65,955 cells of 7,790.0 um2 and macros of 2,809.0 um2), and fixed at RTL freeze.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 181.170
+     - 118.800
+     - 21,523.0
+   * - Core
+     - 174.690
+     - 114.480
+     - 19,998.5
+
+The RTL is frozen at commit ``ff9ee1d``. From then on every RTL change needs a
+reason from a report, a review finding or a failing test, recorded in
+``runs/``.
 The datapath runs west to east: the sample input, the BMU and coefficient
 slices, the ACS in the centre, and the traceback in the east.
 
