@@ -15,7 +15,7 @@ STAGE_ENV = FLOW_BUILD=$(BUILD) THREADS=$(THREADS)
 FLOW_SCRIPTS = flow/settings.tcl flow/timing.tcl
 SDC_FILES = constraints/func.sdc
 
-.PHONY: all synth floorplan place chains cts global-route route final signoff ci-flow early \
+.PHONY: all synth floorplan place chains cts global-route route final eco signoff ci-flow early \
 	check-floorplan check-floorplan-negative clean-flow FORCE
 
 all: ci-flow
@@ -151,20 +151,25 @@ GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 $(STAMPS)/gds.md5: $(BUILD)/6_final.def FORCE
 	$(write_stamp)
 
-$(BUILD)/6_final.gds: $(STAMPS)/gds.md5
+# Stream a DEF from the build folder: $(1) DEF, $(2) log
+define stream_gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 		--template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--output $(BUILD)/klayout.lyt \
 		--lef-files $(LEF_FILES) \
 		--reference-dir $(BUILD)
 	GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=lakebed_det \
-		-rd in_def=$(BUILD)/6_final.def \
+		-rd in_def=$(1) \
 		-rd in_files="$(GDS_FILES)" \
 		-rd seal_file="" \
 		-rd out_file=$@ \
 		-rd tech_file=$(BUILD)/klayout.lyt \
 		-rd layer_map="" \
-		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/6_gds.log
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(2)
+endef
+
+$(BUILD)/6_final.gds: $(STAMPS)/gds.md5
+	$(call stream_gds,$(BUILD)/6_final.def,$(BUILD)/6_gds.log)
 
 $(STAMPS)/picture.md5: $(BUILD)/6_final.gds $(BUILD)/6_final.def flow/layout_picture.py FORCE
 	$(write_stamp)
@@ -176,10 +181,38 @@ $(BUILD)/6_final.png: $(STAMPS)/picture.md5
 doc/layout.png: $(BUILD)/6_final.png
 	cp $< $@
 
+# ECO on the routed database
+# The stage edits 6_final.odb as it stands, so it takes that database and its
+# SPEF by checksum and never rebuilds them. The final stage then writes the
+# 7_eco views from its output.
+eco: $(BUILD)/7_eco.gds
+
+$(STAMPS)/eco.md5: STAMP_EXTRA = $(shell md5sum $(BUILD)/6_final.odb $(BUILD)/6_final.spef)
+$(STAMPS)/eco.md5: flow/eco.tcl $(LATE_SCRIPTS) $(SDC_FILES) FORCE
+	$(write_stamp)
+
+$(BUILD)/7_1_eco.odb: $(STAMPS)/eco.md5
+	$(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/7_1_eco.log
+
+$(STAMPS)/eco_final.md5: $(BUILD)/7_1_eco.odb flow/final.tcl $(LATE_SCRIPTS) $(SDC_FILES) FORCE
+	$(write_stamp)
+
+$(BUILD)/7_eco.odb: $(STAMPS)/eco_final.md5
+	$(STAGE_ENV) FINAL_INPUT=$(BUILD)/7_1_eco.odb FINAL_NAME=7_eco $(OPENROAD) flow/final.tcl 2>&1 \
+		| tee $(BUILD)/7_eco.log
+
+$(BUILD)/7_eco.def $(BUILD)/7_eco.v: $(BUILD)/7_eco.odb
+
+$(STAMPS)/eco_gds.md5: $(BUILD)/7_eco.def FORCE
+	$(write_stamp)
+
+$(BUILD)/7_eco.gds: $(STAMPS)/eco_gds.md5
+	$(call stream_gds,$(BUILD)/7_eco.def,$(BUILD)/7_gds.log)
+
 # Sign-off
 # Run the whole sign-off, then the project's own scripts on the final views.
 # Both run even when the first fails, and the target fails if either did.
-signoff: final
+signoff: eco
 	status=0; \
 	signoff run signoff/lakebed_det.toml || status=1; \
 	$(MAKE) --no-print-directory -k scripts scripts-negative || status=1; \

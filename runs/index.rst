@@ -118,3 +118,12 @@ OpenROAD, with the utilization of the core in parentheses.
      - 0
      - 0
      - 11,295 (56%)
+   * - ECO on the final database
+     - ECO on the routed block
+     - ECO views and GDS
+     - +4.9 (extracted)
+     - 0.0 (extracted)
+     - +1.9 (extracted)
+     - 0
+     - 0
+     - 11,302 (57%)

@@ -1,7 +1,7 @@
 # Lakebed-DET own sign-off scripts
 
-SCRIPTS_ODB ?= build/flow/6_final.odb
-SCRIPTS_NETLIST ?= build/flow/6_final.v
+SCRIPTS_ODB ?= build/flow/7_eco.odb
+SCRIPTS_NETLIST ?= build/flow/7_eco.v
 SCRIPTS_THREADS ?= 4
 SCRIPTS_RUN = openroad -no_init -no_splash -exit -threads $(SCRIPTS_THREADS)
 SCRIPTS_VERILATE = verilator --binary --timing -j $(SCRIPTS_THREADS) -Wno-fatal -Wno-lint -Wno-style

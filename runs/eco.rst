@@ -1,0 +1,144 @@
+ECO on the routed block
+=======================
+
+The ECO stage (``make eco``, ``flow/eco.tcl``) edits ``6_final.odb`` in
+place of a new run of the flow. It reads the flow's SPEF for SS and for FF,
+makes three edits, legalizes only the new and resized cells, routes the
+nets on them incrementally and fills the rows again. The final stage then
+writes ``7_eco.odb``, ``7_eco.def``, ``7_eco.v`` and ``7_eco.spef`` from its
+output, and the Makefile streams ``7_eco.gds``. The stage takes
+``6_final.odb`` by checksum and never rebuilds it, so you can run it after a
+change to the constraints without rerunning the flow.
+
+Causes and edits
+----------------
+
+Sign-off on the final views failed three items:
+
+.. code-block:: none
+
+   fail slew/func/SS: 70 pins over; worst u_passthru.rdb_out[135]$_DFF_P_/D 0.464 ns (at most 0.32)
+   fail setup/func/SS: -0.028375 ns (at least 0), u_coef.older_raise[84]$_SDFF_PP0_/QN to u_coef.tap_inter0[27]$_DFF_P_/D
+   fail hold/shift/FF: -0.003489 ns (at least 0), scan_in[0] to u_reg_port.request_wdata[0]$_DFF_P_/SI
+
+The slew misses are on the 144 pass-through nets that cross the ACS and
+coefficient registers without a repeater. The stage-one flops have only QN,
+so each of those nets is driven by an ``INVx1`` and not by the ``SDFHx2``
+itself. Upsizing the flop would not help. With the routed
+parasitics held, the worst load slew on those nets was:
+
+.. list-table:: Bus driver size
+   :header-rows: 1
+
+   * - Driver
+     - Worst load slew at SS (ps)
+   * - ``INVx1``
+     - 464
+   * - ``INVx2``
+     - 273
+   * - ``INVx3``
+     - 217
+   * - ``INVx4``
+     - 193
+   * - ``INVx6``
+     - 171
+   * - ``INVx8``
+     - 161
+
+The stage sets the 144 drivers to ``INVx4_ASAP7_75t_R``, which leaves about
+40% of the 320 ps limit. The nets are rerouted on the layers that the router
+picks.
+
+Setup in ``det_coef`` is repaired by ``repair_timing -setup`` with a margin
+of 5 ps, limited to sizing and Vt swap so that no net outside the cones is
+split. It resized 55 cells, 51 of them by Vt:
+
+.. code-block:: none
+
+   [INFO RSZ-0051] Resized 55 instances: 4 up, 0 up match, 0 down, 51 VT
+   eco: SLVT 12594 of 67479 standard cells (18.7%)
+
+The stage stops when the SLVT share reaches 28%.
+
+The hold miss on ``scan_in[0]`` appears in the flow now that the functional
+SDC times ``scan_in[0]`` and ``scan_out[0]`` against ``reg_clk``. The flow
+read -4.3 ps at FF on it. One ``BUFx2`` (``eco_scan_in_0_hold``) is put in
+front of the ``SI`` pin.
+
+.. code-block:: none
+
+   eco: before, setup WNS -28.4 ps, TNS -179.8 ps at SS, hold WNS -4.3 ps at FF, 70 slew misses
+   eco: after the edits, before legalization, setup WNS 4.6 ps, TNS 0.0 ps at SS, hold WNS 1.9 ps at FF, 6 slew misses
+   eco: 200 new or resized cells
+
+Legalization and routing
+------------------------
+
+Every cell that the edits left alone is ``LOCKED`` around
+``detailed_placement`` and ``PLACED`` again after it. The legalizer moved 56
+cells by 1.9 um at most. The wires of the 477 nets on the changed cells
+had no wire left when the stage came to destroy them (``removed the wires of
+0 of 477 nets``), although ``6_final.odb`` holds a wire for every signal
+net. Which of the earlier commands removed them was not looked into. The
+router found pin access for only 4,171 pins, so it treated the run as an
+ECO and kept the other wires.
+
+Detailed routing took 28 minutes on 6 threads with a peak of 24 GB, and
+ended clean:
+
+.. code-block:: none
+
+   [INFO DRT-0199]   Number of violations = 1951.
+   [INFO DRT-0199]   Number of violations = 198.
+   [INFO DRT-0199]   Number of violations = 180.
+   [INFO DRT-0199]   Number of violations = 7.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: 0 DRC violations left by the router
+   final: setup WNS 4.9 ps, TNS 0.0 ps at SS, hold WNS 1.9 ps at FF
+
+Results
+-------
+
+Sign-off was run on the ECO views with a copy of the configuration whose
+``[files]`` name ``7_eco.odb`` and ``7_eco.gds``, limited to the slack,
+electrical, clocks, routing and placement checks.
+
+.. list-table:: Sign-off before and after the ECO
+   :header-rows: 1
+
+   * - Item
+     - ``6_final``
+     - ``7_eco``
+   * - Setup at SS, func (ps)
+     - -28.4, 29 endpoints, TNS -179.8
+     - +4.9
+   * - Hold at FF, shift (ps)
+     - -3.5
+     - passes
+   * - Hold at TT, shift (ps)
+     - -0.2
+     - passes
+   * - Worst hold over modes and corners (ps)
+     - -3.5
+     - +1.9
+   * - Slew over 320 ps at SS, func and shift
+     - 70 pins, worst 464 ps
+     - 8 pins, worst 353 ps
+   * - Routing, placement, clocks
+     - pass
+     - pass
+   * - Area (um2)
+     - 11,295 (56%)
+     - 11,302 (57%)
+
+The eight pins left over the slew limit are not on the bus nets. Six are the
+loads of ``_041151_``, driven by the ``OR3x1`` ``_098831_`` (353 ps at
+``place12776/A``), which were among the 70 before the ECO. Two are the loads
+of ``_041408_``, driven by the ``OR3x1`` ``_099098_``, which are now 0.5 ps
+over. Both drivers need a larger size in a further round, and that round
+was not run.
+
+Not checked: only the five checks above were run on the ECO views. DRC,
+LVS, equivalence, gate-level simulation, power and the other checks have
+not been run on ``7_eco.gds`` and ``7_eco.v``.
