@@ -139,6 +139,16 @@ of ``_041408_``, driven by the ``OR3x1`` ``_099098_``, which are now 0.5 ps
 over. Both drivers need a larger size in a further round, and that round
 was not run.
 
-Not checked: only the five checks above were run on the ECO views. DRC,
-LVS, equivalence, gate-level simulation, power and the other checks have
-not been run on ``7_eco.gds`` and ``7_eco.v``.
+The whole sign-off then ran on the ECO views, from commit ``aad2282``, with
+``--record``:
+
+.. code-block:: none
+
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/SS: 8 pins over; worst place12776/A 0.3534 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed
+   PASS  drc, lvs, routing, equiv, rtl, gatesim, power, ir, clocks, crossings, ...
+   SIGNOFF OPEN lakebed_det (not signed off): 27 passed; open: electrical
+
+The eight slew pins are the only open item. That run was made on the
+build folder of the session, not on a clean checkout.

@@ -127,3 +127,21 @@ OpenROAD, with the utilization of the core in parentheses.
      - 0
      - 0
      - 11,302 (57%)
+   * - Whole sign-off of the final views
+     - First whole sign-off
+     - sign-off, SIGNOFF FAIL, 24 checks passed
+     - -28.4
+     - -179.8
+     - -3.5 (shift, FF)
+     - 0
+     - 0
+     - 11,295 (56%)
+   * - Whole sign-off of the ECO views
+     - ECO on the routed block
+     - sign-off, SIGNOFF OPEN, 27 checks passed
+     - +4.9
+     - 0.0
+     - +1.9
+     - 0
+     - 0
+     - 11,302 (57%)
