@@ -101,7 +101,10 @@ flow check or the run record that covers it.
      - The budget is 849 ps with RVT scan flops. Bus stage one uses
        ``SDFHx2`` or larger.
      - Placed timing at SS with scan flops in, in the placement run record.
-       The bus slew after extraction comes with routing and is open.
+       After extraction the bus nets reached 464 ps at SS, because the
+       QN-only stage-one flops drive them through an ``INVx1``. The ECO stage
+       sizes those inverters to ``INVx4`` (193 ps), in the ECO run record,
+       and sign-off's electrical check holds every bus net to 320 ps.
    * - R11
      - serious
      - A seed write waits in the seed store behind a load. ``reg_rst_n``
