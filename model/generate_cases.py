@@ -32,6 +32,27 @@ EXTREME_SEED_INDEX = 0x26
 INVERTED_SEED_INDEX = 0x27
 EXTREME_TAP = 508
 
+# Give reader 0 a lag-0 response below the tap range, on the main track (an inverted
+# channel) at one index and on the intertrack at the other, so that the LMS keeps
+# pushing that tap down. The seeds match the channel except for that tap, which is
+# parked at -512 and at -480.
+HOT_MAIN_SEED_INDEX = 0x28
+HOT_INTERTRACK_SEED_INDEX = 0x29
+HOT_RESPONSES = {
+    HOT_MAIN_SEED_INDEX: channel.Response(main=((-33.0, -9.0, -3.0), (10.5, 19.5, 8.5)),
+                                          intertrack=((-2.5, -3.0, -1.0), (3.0, 3.5, 1.0)),
+                                          noise=3.0),
+    HOT_INTERTRACK_SEED_INDEX: channel.Response(main=((10.0, 12.0, 0.5), (10.5, 19.5, 8.5)),
+                                                intertrack=((-36.0, 0.0, 0.0), (3.0, 3.5, 1.0)),
+                                                noise=1.5),
+}
+HOT_TAPS = {HOT_MAIN_SEED_INDEX: (0, -512), HOT_INTERTRACK_SEED_INDEX: (3, -480)}
+
+# Fix the first two symbols of the intertrack sector at 1 and 2. The decided path is
+# then in state 9 at symbol 1, and its first LMS step (-1 at shift 7) takes the parked
+# tap across -480 from that state.
+FIXED_START = {HOT_INTERTRACK_SEED_INDEX: (1, 2)}
+
 # Seeds are (index, pattern above the taps), sectors are (index, CTRL, symbols)
 CASES = {
     "smoke": Case(
@@ -47,7 +68,7 @@ CASES = {
     "sector_ends": Case(
         random_seed=303,
         seeds=[(0x21, True), (0x22, False), (0x23, False), (0x25, True), (EXTREME_SEED_INDEX, False),
-               (INVERTED_SEED_INDEX, False)],
+               (INVERTED_SEED_INDEX, False), (HOT_MAIN_SEED_INDEX, False), (HOT_INTERTRACK_SEED_INDEX, False)],
         sectors=[
             (0x21, 0x21, 64 * 3 + 1),
             (0x22, 0x01, 64 * 4 + 2),
@@ -58,6 +79,8 @@ CASES = {
             (0x22, 0x21, 200),
             (EXTREME_SEED_INDEX, 0x01, 150),
             (INVERTED_SEED_INDEX, 0x01, 150),
+            (HOT_MAIN_SEED_INDEX, 0x21, 100),
+            (HOT_INTERTRACK_SEED_INDEX, 0x71, 24),
         ],
     ),
     "lead": Case(
@@ -67,6 +90,26 @@ CASES = {
                  (0x36, 0x21, 305), (0x47, 0x21, 296), (0x58, 0x21, 302)],
     ),
 }
+
+
+# Pass the draws of make_sector through with the first data symbols replaced. It
+# draws two symbols ahead of the sector, so the replaced ones start at index 2.
+class FixedStart:
+    def __init__(self, rng, symbols):
+        self.rng = rng
+        self.symbols = symbols
+
+    def integers(self, low, high, size):
+        drawn = self.rng.integers(low, high, size)
+        drawn[2:2 + len(self.symbols)] = self.symbols
+        return drawn
+
+    def normal(self, mean, deviation, size):
+        return self.rng.normal(mean, deviation, size)
+
+
+def response_for(seed_index):
+    return HOT_RESPONSES.get(seed_index, channel.response_for(seed_index))
 
 
 def sample_word(sample):
@@ -82,6 +125,11 @@ def preload_words(seed_index, taps, with_pattern):
     if seed_index in (EXTREME_SEED_INDEX, INVERTED_SEED_INDEX):
         sign = 1 if seed_index == EXTREME_SEED_INDEX else -1
         rows = [[sign * EXTREME_TAP * (1 - 2 * ((tap + reader) % 2)) for tap in range(taps)] for reader in (0, 1)]
+        return channel.seed_words(rows, UPPER_PATTERN if with_pattern else 0)
+    if seed_index in HOT_TAPS:
+        rows = channel.seed_taps(HOT_RESPONSES[seed_index], taps)
+        tap, value = HOT_TAPS[seed_index]
+        rows[0][tap] = value
         return channel.seed_words(rows, UPPER_PATTERN if with_pattern else 0)
     response = channel.response_for(seed_index)
     rows = channel.seed_taps(response, taps, SEED_MAIN_SCALE, SEED_INTERTRACK_SCALE)
@@ -105,7 +153,8 @@ def build_case(name, taps, verbose=False):
     words.append(len(case.sectors))
     total_errors = 0
     for number, (seed_index, ctrl, length) in enumerate(case.sectors):
-        data, samples = channel.make_sector(channel.response_for(seed_index), length, rng)
+        draws = FixedStart(rng, FIXED_START[seed_index]) if seed_index in FIXED_START else rng
+        data, samples = channel.make_sector(response_for(seed_index), length, draws)
         result = detector.run_sector(samples, seed_index, ctrl, store)
         errors = bit_errors(result.symbols, data)
         total_errors += errors

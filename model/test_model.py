@@ -3,6 +3,7 @@
 import pathlib
 import sys
 import unittest
+from unittest import mock
 
 import numpy as np
 
@@ -342,6 +343,27 @@ class Cases(Check):
             expected, _ = generate_cases.build_case(name, taps)
             self.assertSame(words, expected, name)
         report(f"tests/cases match the model at TAPS {taps}")
+
+
+    def test_sector_ends_steps_past_negative_limits(self):
+        exact_step = model.lms_tap
+        below_limit = 0
+        across_boundary = 0
+
+        # Count the LMS steps that would take reader 0's lag-0 taps below -512 and across -480
+        def counting_step(tap, sign, error, shift):
+            nonlocal below_limit, across_boundary
+            unclamped = tap + ((sign * error) >> shift)
+            below_limit += int((unclamped[:, 0, 0] < -512).sum())
+            across_boundary += int(((tap[:, 0, 3] >= -480) & (unclamped[:, 0, 3] < -480)).sum())
+            return exact_step(tap, sign, error, shift)
+
+        with mock.patch.object(model, "lms_tap", counting_step):
+            generate_cases.build_case("sector_ends", 4)
+        report(f"sector_ends: {below_limit} steps below -512 on main lag 0, "
+               f"{across_boundary} across -480 on intertrack lag 0")
+        self.assertGreater(below_limit, 0)
+        self.assertGreater(across_boundary, 0)
 
 
 class Channel(unittest.TestCase):
