@@ -58,6 +58,74 @@ puts "eco: $bus_drivers pass-through drivers set to $bus_driver_cell"
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal -max_utilization $max_utilization_repair
 
+# Upsize the drivers of slow nets
+# A few OR3x1 cells drive nets of 70 um through placement buffers and miss
+# the 320 ps slew limit after extraction. Each driver of a pin over 300 ps
+# at SS takes the next drive strength of its family and Vt, so the limit
+# holds with some margin after the changed nets are extracted again.
+proc stronger_master {master_name} {
+    if {![regexp {^(.+)x([0-9p]+)_ASAP7_75t_(R|L|SL)$} $master_name -> family drive vt]} {
+        return ""
+    }
+    set drive [string map {p .} $drive]
+    set best ""
+    set best_drive 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {![regexp "^${family}x(\[0-9p\]+)_ASAP7_75t_${vt}\$" $name -> other]} {
+                continue
+            }
+            if {[string match *xp* $name] || [string match *x1p* $name]} {
+                continue
+            }
+            set other [string map {p .} $other]
+            if {$other > $drive && ($best eq "" || $other < $best_drive)} {
+                set best $name
+                set best_drive $other
+            }
+        }
+    }
+    return $best
+}
+
+set slew_target 300
+set_max_transition $slew_target [current_design]
+for {set round 1} {$round <= 3} {incr round} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators -corner ss
+    set log [utl::redirectStringEnd]
+    set upsized {}
+    foreach line [split $log "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        set pin [get_pins $pin_name]
+        set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {[lsearch -exact $upsized $inst] >= 0} {
+            continue
+        }
+        set stronger [stronger_master [[$inst getMaster] getName]]
+        if {$stronger eq ""} {
+            puts "eco: no stronger cell for [$inst getName] ([[$inst getMaster] getName])"
+            continue
+        }
+        puts "eco: [$inst getName] [[$inst getMaster] getName] to $stronger for $pin_name"
+        replace_cell [$inst getName] $stronger
+        lappend upsized $inst
+    }
+    if {[llength $upsized] == 0} {
+        break
+    }
+}
+# Restore the sign-off limit
+set_max_transition 320 [current_design]
+
 # Delay the scan input of chain 0
 # scan_in[0] reaches its first flop through one port buffer and misses hold
 # at FF by a few picoseconds, so one more buffer is put in front of SI.
