@@ -476,4 +476,13 @@ slices, the ACS in the centre, and the traceback in the east.
   hold buffers on each input.
 
 The power grid has M1 and M2 follow-pin rails, M5 and M6 straps over the rows
-and M7 straps with the supply pins. Signals stop at M7.
+and M7 straps with the supply pins. Signals stop at M7. The M7 straps are
+0.544 um wide, one pair every 10.8 um, and run the full height of the die.
+
+The SoC feeds the block from M8 straps that run east-west across the M7
+straps. The block is signed off with one M8 strap of each net every 21.6 um,
+VDD from y = 5.4 um and VSS from y = 16.2 um, fed at each crossing with an M7
+strap of its net. The static drop at the workload's power must stay within
+3% of the supply on each net, with 1.2 mW on each decision bank and 2 mW on
+each seed bank. An SoC grid with fewer M8 straps over the block must be
+checked again at integration.

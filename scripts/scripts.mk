@@ -2,6 +2,7 @@
 
 SCRIPTS_ODB ?= build/flow/7_eco.odb
 SCRIPTS_NETLIST ?= build/flow/7_eco.v
+SCRIPTS_DEF ?= build/flow/7_eco.def
 SCRIPTS_THREADS ?= 4
 SCRIPTS_RUN = openroad -no_init -no_splash -exit -threads $(SCRIPTS_THREADS)
 SCRIPTS_VERILATE = verilator --binary --timing -j $(SCRIPTS_THREADS) -Wno-fatal -Wno-lint -Wno-style
@@ -11,9 +12,11 @@ PYTHON ?= /usr/bin/python3
 
 .PHONY: scripts scripts-negative vt_share vt_share-negative power_ratio power_ratio-negative
 .PHONY: clock_slew clock_slew-negative scan_shift scan_shift-negative scripts-force
+.PHONY: power_sources power_sources-negative
 
-scripts: vt_share power_ratio clock_slew scan_shift
-scripts-negative: vt_share-negative power_ratio-negative clock_slew-negative scan_shift-negative
+scripts: power_sources vt_share power_ratio clock_slew scan_shift
+scripts-negative: power_sources-negative vt_share-negative power_ratio-negative clock_slew-negative \
+	scan_shift-negative
 
 # Inputs of each run
 # The database and netlist are never prerequisites, because the Makefile has
@@ -143,4 +146,30 @@ scan_shift-negative: $(SCAN_DIR)/chains.txt $(SCAN_DIR)/obj/sim
 	else \
 	  tail -1 $(SCAN_DIR)/negative.log; \
 	  echo "scan_shift-negative: FAIL, the shift did not reject chains one flop too long"; exit 1; \
+	fi
+
+# Power sources
+# The committed sources must lie on the M7 straps of the final layout, so
+# they are generated again from its DEF and compared.
+SOURCES_DIR = build/scripts/power_sources
+
+power_sources:
+	mkdir -p $(SOURCES_DIR)
+	test -f $(SCRIPTS_DEF) || { echo "power_sources: FAIL, no DEF $(SCRIPTS_DEF)"; exit 1; }
+	$(PYTHON) scripts/power_sources.py $(SCRIPTS_DEF) > $(SOURCES_DIR)/power_sources.toml
+	@cmp signoff/power_sources.toml $(SOURCES_DIR)/power_sources.toml || \
+	  { echo "power_sources: FAIL, signoff/power_sources.toml differs from the straps of $(SCRIPTS_DEF)"; exit 1; }
+	@echo "power_sources: PASS, the committed sources lie on the straps of $(SCRIPTS_DEF)"
+
+# A DEF with the first M7 strap of VDD removed must fail.
+power_sources-negative:
+	mkdir -p $(SOURCES_DIR)
+	test -f $(SCRIPTS_DEF) || { echo "power_sources-negative: FAIL, no DEF $(SCRIPTS_DEF)"; exit 1; }
+	awk '!done && / M7 [0-9]+ \+ SHAPE STRIPE/ { done = 1; next } { print }' $(SCRIPTS_DEF) \
+	  > $(SOURCES_DIR)/negative.def
+	$(PYTHON) scripts/power_sources.py $(SOURCES_DIR)/negative.def > $(SOURCES_DIR)/negative.toml
+	@if cmp -s signoff/power_sources.toml $(SOURCES_DIR)/negative.toml; then \
+	  echo "power_sources-negative: FAIL, the comparison accepted a missing strap"; exit 1; \
+	else \
+	  echo "power_sources-negative: PASS, the comparison rejected a missing strap"; \
 	fi

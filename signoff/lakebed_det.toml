@@ -1,6 +1,6 @@
 # Lakebed-DET sign-off configuration
 
-include = "signoff/lakebed_det.limits.toml"
+include = ["signoff/lakebed_det.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
