@@ -15,7 +15,7 @@ STAGE_ENV = FLOW_BUILD=$(BUILD) THREADS=$(THREADS)
 FLOW_SCRIPTS = flow/settings.tcl flow/timing.tcl
 SDC_FILES = constraints/func.sdc
 
-.PHONY: all synth floorplan place chains cts global-route route final eco signoff ci-flow early \
+.PHONY: all synth floorplan place chains cts global-route route final eco views signoff ci-flow early \
 	check-floorplan check-floorplan-negative clean-flow FORCE
 
 all: ci-flow
@@ -209,10 +209,36 @@ $(STAMPS)/eco_gds.md5: $(BUILD)/7_eco.def FORCE
 $(BUILD)/7_eco.gds: $(STAMPS)/eco_gds.md5
 	$(call stream_gds,$(BUILD)/7_eco.def,$(BUILD)/7_gds.log)
 
+# Hand-off views
+# Timing models at each corner and the abstract come from the ECO views, each
+# corner in a session of its own, and are collected with the GDS, netlist,
+# SPEF and resolved SDC of both modes in one folder.
+VIEWS = $(BUILD)/views
+VIEW_FILES = $(foreach corner,ss tt ff,$(VIEWS)/lakebed_det_$(corner).lib) $(VIEWS)/lakebed_det_shift.sdc
+
+views: $(VIEW_FILES)
+	cp $(BUILD)/7_eco.gds $(VIEWS)/lakebed_det.gds
+	cp $(BUILD)/7_eco.v $(VIEWS)/lakebed_det.v
+	cp $(BUILD)/7_eco.spef $(VIEWS)/lakebed_det.spef
+	@ls $(VIEWS)/lakebed_det.*
+	@echo "views: wrote the hand-off views in $(VIEWS)"
+
+$(VIEWS)/lakebed_det_%.lib: $(BUILD)/7_eco.gds flow/views.tcl
+	mkdir -p $(VIEWS)
+	$(STAGE_ENV) VIEW_CORNER=$* VIEW_MODE=func $(OPENROAD) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 \
+		|| { tail -5 $(VIEWS)/views_$*.log; exit 1; }
+	grep "^views:" $(VIEWS)/views_$*.log
+
+$(VIEWS)/lakebed_det_shift.sdc: $(BUILD)/7_eco.gds flow/views.tcl
+	mkdir -p $(VIEWS)
+	$(STAGE_ENV) VIEW_CORNER=ss VIEW_MODE=shift $(OPENROAD) flow/views.tcl > $(VIEWS)/views_shift.log 2>&1 \
+		|| { tail -5 $(VIEWS)/views_shift.log; exit 1; }
+	grep "^views:" $(VIEWS)/views_shift.log
+
 # Sign-off
 # Run the whole sign-off, then the project's own scripts on the final views.
 # Both run even when the first fails, and the target fails if either did.
-signoff: eco
+signoff: eco views
 	status=0; \
 	signoff run signoff/lakebed_det.toml || status=1; \
 	$(MAKE) --no-print-directory -k scripts scripts-negative || status=1; \
