@@ -152,3 +152,29 @@ The whole sign-off then ran on the ECO views, from commit ``aad2282``, with
 
 The eight slew pins are the only open item. That run was made on the
 build folder of the session, not on a clean checkout.
+
+Second round: slow nets
+-----------------------
+
+The ECO stage now also upsizes the driver of every pin whose slew is over
+300 ps at SS after the setup repair, to the next drive strength of the same
+family and Vt, for up to three rounds. The target lies 20 ps under the limit
+so that the changed nets still pass once they are extracted again. The stage
+was run again on the same ``6_final.odb`` and SPEF, and the first round
+changed four cells, after which nothing was over 300 ps:
+
+.. code-block:: none
+
+   eco: _098831_ OR3x1_ASAP7_75t_R to OR3x2_ASAP7_75t_R for place12776/A
+   eco: _099098_ OR3x1_ASAP7_75t_R to OR3x2_ASAP7_75t_R for place12764/A
+   eco: u_coef.older_raise\[21\]$_SDFF_PP0_ SDFHx1_ASAP7_75t_R to SDFHx2_ASAP7_75t_R for _065991_/A1
+   eco: _122801_ NAND2x1_ASAP7_75t_R to NAND2x2_ASAP7_75t_R for u_acs.u_copy_gate.u_icg/ENA
+   eco: after the edits, before legalization, setup WNS 4.6 ps, TNS 0.0 ps at SS, hold WNS 1.9 ps at FF, 0 slew misses
+   eco: 204 new or resized cells
+   eco: 0 DRC violations left by the router
+   final: setup WNS 4.9 ps, TNS 0.0 ps at SS, hold WNS 1.9 ps at FF
+
+Detailed routing took 21 minutes on 8 threads, with a peak of 25 GB. On the
+new ``7_eco.spef``, OpenSTA found no pin over 320 ps or over 300 ps at SS.
+The wires of the changed nets were again already gone when the stage came to
+destroy them, as in the first round.
