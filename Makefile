@@ -182,13 +182,13 @@ doc/layout.png: $(BUILD)/6_final.png
 	cp $< $@
 
 # ECO on the routed database
-# The stage edits 6_final.odb as it stands, so it takes that database and its
-# SPEF by checksum and never rebuilds them. The final stage then writes the
-# 7_eco views from its output.
+# The stage edits 6_final.odb with its SPEF, and reruns when the content of
+# either changes. The final stage then writes the 7_eco views from its output.
 eco: $(BUILD)/7_eco.gds
 
-$(STAMPS)/eco.md5: STAMP_EXTRA = $(shell md5sum $(BUILD)/6_final.odb $(BUILD)/6_final.spef)
-$(STAMPS)/eco.md5: flow/eco.tcl $(LATE_SCRIPTS) $(SDC_FILES) FORCE
+$(BUILD)/6_final.spef: $(BUILD)/6_final.odb
+
+$(STAMPS)/eco.md5: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/eco.tcl $(LATE_SCRIPTS) $(SDC_FILES) FORCE
 	$(write_stamp)
 
 $(BUILD)/7_1_eco.odb: $(STAMPS)/eco.md5
