@@ -145,3 +145,31 @@ OpenROAD, with the utilization of the core in parentheses.
      - 0
      - 0
      - 11,302 (57%)
+   * - ECO, second round (slow nets)
+     - ECO on the routed block
+     - ECO views and GDS
+     - +4.9 (extracted)
+     - 0.0 (extracted)
+     - +1.9 (extracted)
+     - 0
+     - 0
+     - 11,302 (57%)
+   * - Whole sign-off after the second ECO round
+     - Whole sign-off after the second ECO round
+     - sign-off, SIGNOFF PASS, 28 checks passed
+     - +4.9
+     - 0.0
+     - +1.9
+     - 0
+     - 0
+     - 11,302 (57%)
+   * - ``make signoff`` on a clean checkout of ``a71ebc6``
+     - Whole sign-off after the second ECO round
+     - stopped at once in the ECO stage with ORD-0007, because the ECO did
+       not depend on ``6_final.odb``, fixed in ``39840d2``
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
