@@ -52,16 +52,10 @@ foreach net [$block getNets] {
 }
 puts "eco: $bus_drivers pass-through drivers set to $bus_driver_cell"
 
-# Repair setup by sizing
-# Buffering and cloning are left out, so no net outside the repaired cones
-# is split and rerouted.
-repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffering \
-    -skip_buffer_removal -max_utilization $max_utilization_repair
-
 # Upsize the drivers of slow nets
 # A few OR3x1 cells drive nets of 70 um through placement buffers and miss
 # the 320 ps slew limit after extraction. Each driver of a pin over 300 ps
-# at SS takes the next drive strength of its family and Vt, so the limit
+# at SS or FF takes the next drive strength of its family and Vt, so the limit
 # holds with some margin after the changed nets are extracted again.
 proc stronger_master {master_name} {
     if {![regexp {^(.+)x([0-9p]+)_ASAP7_75t_(R|L|SL)$} $master_name -> family drive vt]} {
@@ -91,28 +85,29 @@ proc stronger_master {master_name} {
 
 set slew_target 300
 set_max_transition $slew_target [current_design]
+set strongest {}
 for {set round 1} {$round <= 3} {incr round} {
     utl::redirectStringBegin
-    report_check_types -max_slew -violators -corner ss
+    report_check_types -max_slew -violators
     set log [utl::redirectStringEnd]
     set upsized {}
     foreach line [split $log "\n"] {
         if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
             continue
         }
-        set pin [get_pins $pin_name]
-        set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-        set driver [driver_of $net]
+        set net [get_nets -of_objects [get_pins $pin_name]]
+        set driver [driver_of [$block findNet [get_full_name $net]]]
         if {$driver eq "NULL"} {
             continue
         }
         set inst [$driver getInst]
-        if {[lsearch -exact $upsized $inst] >= 0} {
+        if {[lsearch -exact $upsized $inst] >= 0 || [dict exists $strongest [get_full_name $net]]} {
             continue
         }
         set stronger [stronger_master [[$inst getMaster] getName]]
         if {$stronger eq ""} {
-            puts "eco: no stronger cell for [$inst getName] ([[$inst getMaster] getName])"
+            puts "eco: [$inst getName] ([[$inst getMaster] getName]) is the strongest of its family, for $pin_name"
+            dict set strongest [get_full_name $net] $inst
             continue
         }
         puts "eco: [$inst getName] [[$inst getMaster] getName] to $stronger for $pin_name"
@@ -123,8 +118,55 @@ for {set round 1} {$round <= 3} {incr round} {
         break
     }
 }
+
+# Split the nets that the strongest driver cannot carry
+# Such a net is long, such as a scan-enable branch across the bus, so its
+# loads beyond the median distance from the driver get a buffer of their own,
+# placed at their centre.
+set split_buffer BUFx12f_ASAP7_75t_R
+set split 0
+dict for {net_name driver_inst} $strongest {
+    lassign [$driver_inst getLocation] driver_x driver_y
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets $net_name]] {
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
+    }
+    set loads [lsort -real -index 0 $loads]
+    set far [lrange $loads [expr {[llength $loads] / 2}] end]
+    if {[llength $far] == 0} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set far_pins {}
+    foreach load $far {
+        lassign $load distance x y pin
+        incr sum_x $x
+        incr sum_y $y
+        lappend far_pins $pin
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]]
+    incr split
+    insert_buffer -buffer_cell $split_buffer -load_pins $far_pins -location $location \
+        -buffer_name eco_split_$split -net_name eco_split_net_$split
+    puts [format "eco: %s split, %d of %d loads behind eco_split_%d at (%.1f, %.1f)" \
+        $net_name [llength $far] [llength $loads] $split {*}$location]
+}
+
 # Restore the sign-off limit
 set_max_transition 320 [current_design]
+
+# Repair setup by sizing
+# Buffering and cloning are left out, so no net outside the repaired cones
+# is split and rerouted. The margin covers the few picoseconds that the
+# rerouted nets lost after extraction in earlier rounds.
+repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    -skip_buffer_removal -max_utilization $max_utilization_repair
 
 # Delay the scan input of chain 0
 # scan_in[0] reaches its first flop through one port buffer and misses hold
