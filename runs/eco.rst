@@ -178,3 +178,50 @@ Detailed routing took 21 minutes on 8 threads, with a peak of 25 GB. On the
 new ``7_eco.spef``, OpenSTA found no pin over 320 ps or over 300 ps at SS.
 The wires of the changed nets were again already gone when the stage came to
 destroy them, as in the first round.
+
+Third round: the flow's own database
+------------------------------------
+
+The first two rounds edited a ``6_final.odb`` that was routed before the
+functional SDC began to time ``scan_in[0]`` and ``scan_out[0]`` on
+``reg_clk`` (commit ``fb9fb8b``), because the ECO stage then took that
+database by checksum and never rebuilt it. ``make signoff`` on a clean
+checkout of ``39840d2`` rebuilt the whole flow from the committed files. Its
+``6_final.odb`` differs: setup -37.6 ps at SS before the ECO, against
+-28.4 ps, and 105 slew misses. The second-round ECO left it at SIGNOFF FAIL:
+
+.. code-block:: none
+
+   fail slew/func/SS: 1 pins over; worst u_passthru.rdb_out[105]$_DFF_P_/SE 0.3564 ns (at most 0.32)
+   fail slew/func/FF: 37 pins over; worst u_passthru.rdb_out[105]$_DFF_P_/SE 0.3689 ns (at most 0.32), _095609_/A1 0.3376 ns (at most 0.32)
+   fail setup/func/SS: -0.002255 ns (at least 0), u_seed.load_done$_SDFF_PN0_/QN to u_coef.part_sum[62]$_DFF_P_/D; 4 of 10093 endpoints miss
+   fail slew/func/TT (clocks): 71.183 ps (at most 60), u_input.lead_count[1]$_SDFFE_PN0P_/CLK; 9 of 4879 pins over
+
+The two slow nets are a scan-enable branch of 61 loads across 93 um of the
+bus and a data net of 74 loads, both driven by ``BUFx24`` after the
+upsizing, so more drive cannot help. The stage now gives the loads beyond
+the median distance from the driver a ``BUFx12f`` of their own at their
+centre. The slew step also reads FF, where these pins were slower than at
+SS, and runs ahead of the setup repair, whose margin rose from 5 to 10 ps
+because the rerouted nets lost 7 ps after extraction.
+
+.. code-block:: none
+
+   eco: net15063 split, 37 of 74 loads behind eco_split_1 at (22.6, 55.8)
+   eco: net15246 split, 31 of 61 loads behind eco_split_2 at (114.5, 82.1)
+   eco: after the edits, before legalization, setup WNS 10.2 ps, TNS 0.0 ps at SS, hold WNS 5.8 ps at FF, 0 slew misses
+   [INFO RSZ-0051] Resized 84 instances: 6 up, 0 up match, 0 down, 78 VT
+   eco: removed the wires of 577 of 580 nets
+   eco: 0 DRC violations left by the router
+   final: setup WNS 7.9 ps, TNS 0.0 ps at SS, hold WNS 5.7 ps at FF
+
+Detailed routing took 21 minutes on 8 threads, with a peak of 25 GB.
+
+The nine clock pins are the loads of ``clknet_2_1_0_u_input.control_clk``,
+one ``BUFx12`` for twelve flops of ``det_input`` spread over the west side
+(78 ps at SS on the far flops, 41 ps at the buffer). A trial in a scratch
+session sized that buffer to ``BUFx24`` (69 ps at SS, still about 63 ps at
+TT) and then split the leaf with a copy of the buffer on the same input net.
+With the copy's new net unextracted in that session, hold at FF read
+-25 ps, and the trial was not taken into the stage. The leaf stays open in
+the pending list until it is rebuilt and checked after routing.
