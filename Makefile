@@ -182,8 +182,10 @@ doc/layout.png: $(BUILD)/6_final.png
 	cp $< $@
 
 # ECO on the routed database
-# The stage edits 6_final.odb with its SPEF, and reruns when the content of
-# either changes. The final stage then writes the 7_eco views from its output.
+# The first round edits 6_final.odb with its SPEF. Its result is extracted
+# in a session of its own, and the second round repairs setup and hold on
+# that extraction. Each step reruns when the content of its inputs changes.
+# The final stage then writes the 7_eco views from the second round.
 eco: $(BUILD)/7_eco.gds
 
 $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
@@ -192,13 +194,28 @@ $(STAMPS)/eco.md5: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/eco.tcl $(LAT
 	$(write_stamp)
 
 $(BUILD)/7_1_eco.odb: $(STAMPS)/eco.md5
-	$(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/7_1_eco.log
+	$(STAGE_ENV) ECO_ROUND=1 ECO_INPUT=$(BUILD)/6_final.odb ECO_SPEF=$(BUILD)/6_final.spef \
+		ECO_OUTPUT=$@ $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/7_1_eco.log
 
-$(STAMPS)/eco_final.md5: $(BUILD)/7_1_eco.odb flow/final.tcl $(LATE_SCRIPTS) $(SDC_FILES) FORCE
+$(STAMPS)/eco_extract.md5: $(BUILD)/7_1_eco.odb flow/final.tcl $(LATE_SCRIPTS) $(SDC_FILES) FORCE
+	$(write_stamp)
+
+$(BUILD)/7_1_eco.spef: $(STAMPS)/eco_extract.md5
+	$(STAGE_ENV) FINAL_INPUT=$(BUILD)/7_1_eco.odb FINAL_NAME=7_1_eco FINAL_SPEF_ONLY=1 \
+		$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/7_1_extract.log
+
+$(STAMPS)/eco_round2.md5: $(BUILD)/7_1_eco.odb $(BUILD)/7_1_eco.spef flow/eco.tcl $(LATE_SCRIPTS) $(SDC_FILES) FORCE
+	$(write_stamp)
+
+$(BUILD)/7_2_eco.odb: $(STAMPS)/eco_round2.md5
+	$(STAGE_ENV) ECO_ROUND=2 ECO_INPUT=$(BUILD)/7_1_eco.odb ECO_SPEF=$(BUILD)/7_1_eco.spef \
+		ECO_OUTPUT=$@ $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/7_2_eco.log
+
+$(STAMPS)/eco_final.md5: $(BUILD)/7_2_eco.odb flow/final.tcl $(LATE_SCRIPTS) $(SDC_FILES) FORCE
 	$(write_stamp)
 
 $(BUILD)/7_eco.odb: $(STAMPS)/eco_final.md5
-	$(STAGE_ENV) FINAL_INPUT=$(BUILD)/7_1_eco.odb FINAL_NAME=7_eco $(OPENROAD) flow/final.tcl 2>&1 \
+	$(STAGE_ENV) FINAL_INPUT=$(BUILD)/7_2_eco.odb FINAL_NAME=7_eco $(OPENROAD) flow/final.tcl 2>&1 \
 		| tee $(BUILD)/7_eco.log
 
 $(BUILD)/7_eco.def $(BUILD)/7_eco.v: $(BUILD)/7_eco.odb

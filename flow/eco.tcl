@@ -1,4 +1,11 @@
 # ECO on the routed database
+#
+# The ECO runs in two rounds, each a session of its own. The first edits
+# 6_final.odb with its SPEF: clock pins over the slew limit, slow nets, the
+# bus drivers and setup repair by sizing. Its result is extracted again in a
+# session of its own, since extraction drops the router's patches, and the
+# second round repairs setup and hold on the extracted database, where the
+# changed clock and data nets have their real wires.
 
 source flow/settings.tcl
 source flow/timing.tcl
@@ -6,12 +13,16 @@ source flow/corners.tcl
 source flow/netlist.tcl
 
 read_corner_libraries
-read_db $build_dir/6_final.odb
+set eco_round $::env(ECO_ROUND)
+set eco_input $::env(ECO_INPUT)
+set eco_spef $::env(ECO_SPEF)
+set eco_output $::env(ECO_OUTPUT)
+read_db $eco_input
 read_tree_constraints
 
 # Read the extracted parasitics
-read_spef -corner ss $build_dir/6_final.spef
-read_spef -corner ff $build_dir/6_final.spef
+read_spef -corner ss $eco_spef
+read_spef -corner ff $eco_spef
 
 proc report_eco {label} {
     utl::redirectStringBegin
@@ -23,7 +34,7 @@ proc report_eco {label} {
         [corner_slack ff min] $slew_misses]
 }
 
-report_eco "before"
+report_eco "round $eco_round, before"
 
 # Record the cells as routed
 set block [ord::get_db_block]
@@ -35,148 +46,264 @@ foreach inst [$block getInsts] {
 # Start the incremental route
 remove_fillers
 global_route -start_incremental
+set clock_moved {}
+set clock_nets {}
 
-# Upsize the pass-through bus drivers
-# The stage-one flops have only QN, so each bus net is driven by an INVx1.
-# Those inverters are sized up, since the bus must cross the ACS and
-# coefficient registers without a repeater.
-set bus_driver_cell INVx4_ASAP7_75t_R
-set bus_drivers 0
-foreach net [$block getNets] {
-    if {![string match {u_passthru.stage1_q*} [$net getName]]} {
-        continue
-    }
-    set driver [driver_of $net]
-    replace_cell [[$driver getInst] getName] $bus_driver_cell
-    incr bus_drivers
-}
-puts "eco: $bus_drivers pass-through drivers set to $bus_driver_cell"
-
-# Upsize the drivers of slow nets
-# A few OR3x1 cells drive nets of 70 um through placement buffers and miss
-# the 320 ps slew limit after extraction. Each driver of a pin over 300 ps
-# at SS or FF takes the next drive strength of its family and Vt, so the limit
-# holds with some margin after the changed nets are extracted again.
-proc stronger_master {master_name} {
-    if {![regexp {^(.+)x([0-9p]+)_ASAP7_75t_(R|L|SL)$} $master_name -> family drive vt]} {
-        return ""
-    }
-    set drive [string map {p .} $drive]
-    set best ""
-    set best_drive 0
-    foreach lib [[ord::get_db] getLibs] {
-        foreach master [$lib getMasters] {
-            set name [$master getName]
-            if {![regexp "^${family}x(\[0-9p\]+)_ASAP7_75t_${vt}\$" $name -> other]} {
-                continue
-            }
-            if {[string match *xp* $name] || [string match *x1p* $name]} {
-                continue
-            }
-            set other [string map {p .} $other]
-            if {$other > $drive && ($best eq "" || $other < $best_drive)} {
-                set best $name
-                set best_drive $other
-            }
-        }
-    }
-    return $best
-}
-
-set slew_target 300
-set_max_transition $slew_target [current_design]
-set strongest {}
-for {set round 1} {$round <= 3} {incr round} {
-    utl::redirectStringBegin
-    report_check_types -max_slew -violators
-    set log [utl::redirectStringEnd]
-    set upsized {}
-    foreach line [split $log "\n"] {
-        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+if {$eco_round == 1} {
+    # Mend the register clock pins over the slew limit
+    # Sign-off holds register clock pins to 60 ps at TT, and two faults of the
+    # built tree exceeded it: a leaf buffer that the tree builder placed some
+    # 40 um from its registers, and a register hung on a net that drives the
+    # next level of the tree, which clocks it a buffer earlier than its
+    # neighbours. A leaf buffer moves to the centre of its registers. A register
+    # on an upper net takes the leaf net of the nearest buffer on that net, so
+    # that it is clocked like its neighbours. The trigger of 60 ps at SS is some
+    # 55 ps at TT.
+    set clock_slew_trigger 60
+    set clock_over {}
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {![string match SDF* $master_name] && ![string match DFF* $master_name]} {
             continue
         }
-        set net [get_nets -of_objects [get_pins $pin_name]]
-        set driver [driver_of [$block findNet [get_full_name $net]]]
+        set pin [get_pins -quiet "[get_full_name [get_cells [$inst getName]]]/CLK"]
+        if {$pin eq ""} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew > $clock_slew_trigger} {
+            lappend clock_over [list $inst $slew]
+        }
+    }
+    proc is_register_clock {iterm} {
+        set master_name [[[$iterm getInst] getMaster] getName]
+        return [expr {[string match SDF* $master_name] || [string match DFF* $master_name] \
+            || [string match fakeram* $master_name]}]
+    }
+    foreach entry $clock_over {
+        lassign $entry inst slew
+        set clock_iterm [$inst findITerm CLK]
+        set net [$clock_iterm getNet]
+        set driver [driver_of $net]
         if {$driver eq "NULL"} {
+            utl::error FLW 91 "clock net [$net getName] of [$inst getName] has no driver"
+        }
+        set buffers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![is_register_clock $iterm] && [single_stage [$iterm getInst]]} {
+                lappend buffers [$iterm getInst]
+            }
+        }
+        if {[llength $buffers] > 0} {
+            # A register on an upper net: take the nearest buffer's leaf net
+            lassign [$inst getLocation] x y
+            set nearest ""
+            foreach buffer $buffers {
+                lassign [$buffer getLocation] bx by
+                set distance [expr {abs($bx - $x) + abs($by - $y)}]
+                if {$nearest eq "" || $distance < $nearest_distance} {
+                    set nearest $buffer
+                    set nearest_distance $distance
+                }
+            }
+            set leaf_net NULL
+            foreach iterm [$nearest getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set leaf_net [$iterm getNet]
+                }
+            }
+            $clock_iterm disconnect
+            $clock_iterm connect $leaf_net
+            lappend clock_nets $net $leaf_net
+            puts [format "eco: [$inst getName] (%.1f ps at SS) moved from [$net getName] to [$leaf_net getName]" $slew]
             continue
         }
-        set inst [$driver getInst]
-        if {[lsearch -exact $upsized $inst] >= 0 || [dict exists $strongest [get_full_name $net]]} {
+        set driver_inst [$driver getInst]
+        if {[lsearch -exact $clock_moved $driver_inst] >= 0} {
             continue
         }
-        set stronger [stronger_master [[$inst getMaster] getName]]
-        if {$stronger eq ""} {
-            puts "eco: [$inst getName] ([[$inst getMaster] getName]) is the strongest of its family, for $pin_name"
-            dict set strongest [get_full_name $net] $inst
-            continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![is_register_clock $iterm]} {
+                utl::error FLW 92 "clock net [$net getName] over the trigger drives [[$iterm getInst] getName], which is not a register"
+            }
         }
-        puts "eco: [$inst getName] [[$inst getMaster] getName] to $stronger for $pin_name"
-        replace_cell [$inst getName] $stronger
-        lappend upsized $inst
+        # A leaf buffer: move it to the centre of its registers
+        set sum_x 0
+        set sum_y 0
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+                incr loads
+            }
+        }
+        lassign [$driver_inst getLocation] old_x old_y
+        set new_x [expr {$sum_x / $loads}]
+        set new_y [expr {$sum_y / $loads}]
+        $driver_inst setPlacementStatus PLACED
+        $driver_inst setLocation $new_x $new_y
+        lappend clock_moved $driver_inst
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        puts [format "eco: [$driver_inst getName] (%.1f ps at SS at [$inst getName]) moved from (%.1f, %.1f) to (%.1f, %.1f), the centre of its %d registers" \
+            $slew [expr {double($old_x) / $dbu}] [expr {double($old_y) / $dbu}] \
+            [expr {double($new_x) / $dbu}] [expr {double($new_y) / $dbu}] $loads]
     }
-    if {[llength $upsized] == 0} {
-        break
+    puts "eco: [llength $clock_over] register clock pins over $clock_slew_trigger ps at SS, [llength $clock_moved] leaf buffers moved"
+
+    # Upsize the pass-through bus drivers
+    # The stage-one flops have only QN, so each bus net is driven by an INVx1.
+    # Those inverters are sized up, since the bus must cross the ACS and
+    # coefficient registers without a repeater.
+    set bus_driver_cell INVx4_ASAP7_75t_R
+    set bus_drivers 0
+    foreach net [$block getNets] {
+        if {![string match {u_passthru.stage1_q*} [$net getName]]} {
+            continue
+        }
+        set driver [driver_of $net]
+        replace_cell [[$driver getInst] getName] $bus_driver_cell
+        incr bus_drivers
     }
+    puts "eco: $bus_drivers pass-through drivers set to $bus_driver_cell"
+
+    # Upsize the drivers of slow nets
+    # A few OR3x1 cells drive nets of 70 um through placement buffers and miss
+    # the 320 ps slew limit after extraction. Each driver of a pin over 300 ps
+    # at SS or FF takes the next drive strength of its family and Vt, so the limit
+    # holds with some margin after the changed nets are extracted again.
+    proc stronger_master {master_name} {
+        if {![regexp {^(.+)x([0-9p]+)_ASAP7_75t_(R|L|SL)$} $master_name -> family drive vt]} {
+            return ""
+        }
+        set drive [string map {p .} $drive]
+        set best ""
+        set best_drive 0
+        foreach lib [[ord::get_db] getLibs] {
+            foreach master [$lib getMasters] {
+                set name [$master getName]
+                if {![regexp "^${family}x(\[0-9p\]+)_ASAP7_75t_${vt}\$" $name -> other]} {
+                    continue
+                }
+                if {[string match *xp* $name] || [string match *x1p* $name]} {
+                    continue
+                }
+                set other [string map {p .} $other]
+                if {$other > $drive && ($best eq "" || $other < $best_drive)} {
+                    set best $name
+                    set best_drive $other
+                }
+            }
+        }
+        return $best
+    }
+
+    set slew_target 300
+    set_max_transition $slew_target [current_design]
+    set strongest {}
+    for {set round 1} {$round <= 3} {incr round} {
+        utl::redirectStringBegin
+        report_check_types -max_slew -violators
+        set log [utl::redirectStringEnd]
+        set upsized {}
+        foreach line [split $log "\n"] {
+            if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+                continue
+            }
+            set net [get_nets -of_objects [get_pins $pin_name]]
+            set driver [driver_of [$block findNet [get_full_name $net]]]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            set inst [$driver getInst]
+            if {[lsearch -exact $upsized $inst] >= 0 || [dict exists $strongest [get_full_name $net]]} {
+                continue
+            }
+            set stronger [stronger_master [[$inst getMaster] getName]]
+            if {$stronger eq ""} {
+                puts "eco: [$inst getName] ([[$inst getMaster] getName]) is the strongest of its family, for $pin_name"
+                dict set strongest [get_full_name $net] $inst
+                continue
+            }
+            puts "eco: [$inst getName] [[$inst getMaster] getName] to $stronger for $pin_name"
+            replace_cell [$inst getName] $stronger
+            lappend upsized $inst
+        }
+        if {[llength $upsized] == 0} {
+            break
+        }
+    }
+
+    # Split the nets that the strongest driver cannot carry
+    # Such a net is long, such as a scan-enable branch across the bus, so its
+    # loads beyond the median distance from the driver get a buffer of their own,
+    # placed at their centre.
+    set split_buffer BUFx12f_ASAP7_75t_R
+    set split 0
+    dict for {net_name driver_inst} $strongest {
+        lassign [$driver_inst getLocation] driver_x driver_y
+        set loads {}
+        foreach pin [get_pins -of_objects [get_nets $net_name]] {
+            if {[get_property $pin direction] ne "input"} {
+                continue
+            }
+            lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+            lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
+        }
+        set loads [lsort -real -index 0 $loads]
+        set far [lrange $loads [expr {[llength $loads] / 2}] end]
+        if {[llength $far] == 0} {
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        set far_pins {}
+        foreach load $far {
+            lassign $load distance x y pin
+            incr sum_x $x
+            incr sum_y $y
+            lappend far_pins $pin
+        }
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        set location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]]
+        incr split
+        insert_buffer -buffer_cell $split_buffer -load_pins $far_pins -location $location \
+            -buffer_name eco_split_$split -net_name eco_split_net_$split
+        puts [format "eco: %s split, %d of %d loads behind eco_split_%d at (%.1f, %.1f)" \
+            $net_name [llength $far] [llength $loads] $split {*}$location]
+    }
+
+    # Restore the sign-off limit
+    set_max_transition 320 [current_design]
+
+    # Repair setup by sizing
+    # Buffering and cloning are left out, so no net outside the repaired cones
+    # is split and rerouted. The margin covers the few picoseconds that the
+    # rerouted nets lost after extraction in earlier rounds.
+    repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffering \
+        -skip_buffer_removal -max_utilization $max_utilization_repair
+
+    # Delay the scan input of chain 0
+    # scan_in[0] reaches its first flop through one port buffer and misses hold
+    # at FF by a few picoseconds, so one more buffer is put in front of SI.
+    set first_flop [$block findInst {u_reg_port.request_wdata\[0\]$_DFF_P_}]
+    set scan_net [[$first_flop findITerm SI] getNet]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$scan_net getName] \
+        -buffer_name eco_scan_in_0_hold -net_name eco_scan_in_0_delayed
+
+    report_eco "round 1, after the edits, before legalization"
+
+} else {
+    # Repair what the first round left
+    # The first round's edits were judged on the old wires of the nets they
+    # changed. Setup is repaired by sizing, as in the first round, and hold with
+    # a margin by delay buffers, on the extracted wires of the first round.
+    repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffering \
+        -skip_buffer_removal -max_utilization $max_utilization_repair
+    repair_timing -hold -hold_margin 5 -max_utilization $max_utilization_repair
+    report_eco "round 2, after the repairs, before legalization"
 }
-
-# Split the nets that the strongest driver cannot carry
-# Such a net is long, such as a scan-enable branch across the bus, so its
-# loads beyond the median distance from the driver get a buffer of their own,
-# placed at their centre.
-set split_buffer BUFx12f_ASAP7_75t_R
-set split 0
-dict for {net_name driver_inst} $strongest {
-    lassign [$driver_inst getLocation] driver_x driver_y
-    set loads {}
-    foreach pin [get_pins -of_objects [get_nets $net_name]] {
-        if {[get_property $pin direction] ne "input"} {
-            continue
-        }
-        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-        lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
-    }
-    set loads [lsort -real -index 0 $loads]
-    set far [lrange $loads [expr {[llength $loads] / 2}] end]
-    if {[llength $far] == 0} {
-        continue
-    }
-    set sum_x 0
-    set sum_y 0
-    set far_pins {}
-    foreach load $far {
-        lassign $load distance x y pin
-        incr sum_x $x
-        incr sum_y $y
-        lappend far_pins $pin
-    }
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]]
-    incr split
-    insert_buffer -buffer_cell $split_buffer -load_pins $far_pins -location $location \
-        -buffer_name eco_split_$split -net_name eco_split_net_$split
-    puts [format "eco: %s split, %d of %d loads behind eco_split_%d at (%.1f, %.1f)" \
-        $net_name [llength $far] [llength $loads] $split {*}$location]
-}
-
-# Restore the sign-off limit
-set_max_transition 320 [current_design]
-
-# Repair setup by sizing
-# Buffering and cloning are left out, so no net outside the repaired cones
-# is split and rerouted. The margin covers the few picoseconds that the
-# rerouted nets lost after extraction in earlier rounds.
-repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffering \
-    -skip_buffer_removal -max_utilization $max_utilization_repair
-
-# Delay the scan input of chain 0
-# scan_in[0] reaches its first flop through one port buffer and misses hold
-# at FF by a few picoseconds, so one more buffer is put in front of SI.
-set first_flop [$block findInst {u_reg_port.request_wdata\[0\]$_DFF_P_}]
-set scan_net [[$first_flop findITerm SI] getNet]
-insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$scan_net getName] \
-    -buffer_name eco_scan_in_0_hold -net_name eco_scan_in_0_delayed
-
-report_eco "after the edits, before legalization"
 
 # Check the SLVT share
 set slvt 0
@@ -196,8 +323,8 @@ if {$slvt_share >= 28.0} {
     utl::error FLW 90 [format "SLVT share %.1f%% is not under 28%%" $slvt_share]
 }
 
-# Find the new and resized cells
-set changed {}
+# Route the changes, if any
+set changed $clock_moved
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $routed_masters $name] || [dict get $routed_masters $name] ne [[$inst getMaster] getName]} {
@@ -205,51 +332,63 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: [llength $changed] new or resized cells"
-
-# Legalize only the changed cells
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+if {[llength $changed] > 0} {
+    # Legalize only the changed cells
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
-}
-foreach inst $changed {
-    $inst setPlacementStatus PLACED
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+    foreach inst $changed {
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
 
-# Remove the wires of the changed nets
-set touched {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $touched $net] < 0} {
+    # Remove the wires of the changed nets
+    set touched {}
+    foreach net $clock_nets {
+        if {[lsearch -exact $touched $net] < 0} {
             lappend touched $net
         }
     }
-}
-set destroyed 0
-foreach net $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $touched $net] < 0} {
+                lappend touched $net
+            }
+        }
     }
-}
-puts "eco: removed the wires of $destroyed of [llength $touched] nets"
+    set destroyed 0
+    foreach net $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "eco: removed the wires of $destroyed of [llength $touched] nets"
 
-# Route the changed nets
-set congestion_report $build_dir/7_1_congestion.rpt
-global_route -end_incremental -congestion_report_file $congestion_report
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-detailed_route \
-    -output_drc $build_dir/7_1_eco_drc.rpt \
-    -drc_report_iter_step 5 \
-    -verbose 1
+    # Route the changed nets
+    set congestion_report $build_dir/7_${eco_round}_congestion.rpt
+    global_route -end_incremental -congestion_report_file $congestion_report
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+    detailed_route \
+        -output_drc $build_dir/7_${eco_round}_eco_drc.rpt \
+        -drc_report_iter_step 5 \
+        -verbose 1
+
+} else {
+    global_route -end_incremental
+    set drc_report [open $build_dir/7_${eco_round}_eco_drc.rpt w]
+    close $drc_report
+    puts "eco: nothing to route in round $eco_round"
+}
 
 # Fill the rows
 filler_placement {
@@ -262,7 +401,7 @@ check_placement -verbose
 # Report
 report_design_area
 set violations 0
-set drc [open $build_dir/7_1_eco_drc.rpt]
+set drc [open $build_dir/7_${eco_round}_eco_drc.rpt]
 while {[gets $drc line] >= 0} {
     if {[string match "violation type:*" $line]} {
         incr violations
@@ -271,5 +410,5 @@ while {[gets $drc line] >= 0} {
 close $drc
 puts "eco: $violations DRC violations left by the router"
 
-write_db $build_dir/7_1_eco.odb
-puts "eco: wrote $build_dir/7_1_eco.odb"
+write_db $eco_output
+puts "eco: round $eco_round wrote $eco_output"

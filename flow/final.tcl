@@ -21,18 +21,22 @@ set block [ord::get_db_block]
 
 # Write the database, DEF and netlist
 # They are written ahead of extraction, which drops the router's patches.
-write_db $build_dir/$final_name.odb
-write_def $build_dir/$final_name.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} {
-            lappend physical [$master getName]
+# The ECO's first round needs only the extraction.
+set spef_only [expr {[info exists ::env(FINAL_SPEF_ONLY)] && $::env(FINAL_SPEF_ONLY)}]
+if {!$spef_only} {
+    write_db $build_dir/$final_name.odb
+    write_def $build_dir/$final_name.def
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+                lappend physical [$master getName]
+            }
         }
     }
+    write_verilog -remove_cells $physical $build_dir/$final_name.v
+    puts "final: wrote $build_dir/$final_name.odb, $final_name.def and $final_name.v"
 }
-write_verilog -remove_cells $physical $build_dir/$final_name.v
-puts "final: wrote $build_dir/$final_name.odb, $final_name.def and $final_name.v"
 
 # Extract and report
 # The kit has one set of extraction rules. The SPEF is read back for each

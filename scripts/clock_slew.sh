@@ -1,7 +1,7 @@
 #!/bin/bash
 # Clock-path slew in every mode and corner
 
-run_dir=build/scripts/clock_slew
+run_dir=${CLOCK_SLEW_DIR:-build/scripts/clock_slew}
 mkdir -p $run_dir
 
 # Check every mode's SDC for a limit

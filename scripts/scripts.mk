@@ -102,12 +102,15 @@ power_ratio-negative: $(POWER_WINDOWS)
 clock_slew:
 	SCRIPTS_ODB=$(SCRIPTS_ODB) FLOW_HOME=$(FLOW_HOME) THREADS=$(SCRIPTS_THREADS) scripts/clock_slew.sh
 
-# A copy of the functional SDC with a 10 ps clock-path limit must fail.
+# A copy of the functional SDC with a 10 ps clock-path limit must fail. It
+# runs in a folder of its own, so that its logs don't take the place of the
+# real run's.
 clock_slew-negative:
-	mkdir -p build/scripts/clock_slew
+	mkdir -p build/scripts/clock_slew/negative
 	{ cat constraints/func.sdc; echo "set_max_transition 10 -clock_path [all_clocks]"; } \
 	  > build/scripts/clock_slew/negative.sdc
 	@if SCRIPTS_ODB=$(SCRIPTS_ODB) FLOW_HOME=$(FLOW_HOME) THREADS=$(SCRIPTS_THREADS) \
+	    CLOCK_SLEW_DIR=build/scripts/clock_slew/negative \
 	    CLOCK_SLEW_MODES="func:build/scripts/clock_slew/negative.sdc,constraints/func_case.sdc" \
 	    scripts/clock_slew.sh > build/scripts/clock_slew/negative.log 2>&1; then \
 	  echo "clock_slew-negative: FAIL, the script passed a 10 ps clock-path limit"; exit 1; \
