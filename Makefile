@@ -255,9 +255,11 @@ $(VIEWS)/lakebed_det_shift.sdc: $(BUILD)/7_eco.gds flow/views.tcl
 # Sign-off
 # Run the whole sign-off, then the project's own scripts on the final views.
 # Both run even when the first fails, and the target fails if either did.
+# SIGNOFF_ARGS passes options such as --record to the sign-off run.
+SIGNOFF_ARGS ?=
 signoff: eco views
 	status=0; \
-	signoff run signoff/lakebed_det.toml || status=1; \
+	signoff run signoff/lakebed_det.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k scripts scripts-negative || status=1; \
 	exit $$status
 
