@@ -132,7 +132,7 @@ $(BUILD)/5_route.odb: $(STAMPS)/route.md5
 # The GDS is streamed from the DEF with the platform's KLayout technology,
 # whose LEF paths are written relative to the build folder. The platform
 # ships no layout for the fakeram macros, so they stay empty cells.
-final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
+final: $(BUILD)/6_final.gds
 
 $(STAMPS)/final.md5: $(BUILD)/5_route.odb flow/final.tcl $(LATE_SCRIPTS) $(SDC_FILES) FORCE
 	$(write_stamp)
@@ -171,22 +171,12 @@ endef
 $(BUILD)/6_final.gds: $(STAMPS)/gds.md5
 	$(call stream_gds,$(BUILD)/6_final.def,$(BUILD)/6_gds.log)
 
-$(STAMPS)/picture.md5: $(BUILD)/6_final.gds $(BUILD)/6_final.def flow/layout_picture.py FORCE
-	$(write_stamp)
-
-$(BUILD)/6_final.png: $(STAMPS)/picture.md5
-	klayout -zz -rd gds=$(BUILD)/6_final.gds -rd def_file=$(BUILD)/6_final.def \
-		-rd lef_dir=$(PLATFORM_DIR)/lef -rd out=$@ -r flow/layout_picture.py 2>&1 | tee $(BUILD)/6_picture.log
-
-doc/layout.png: $(BUILD)/6_final.png
-	cp $< $@
-
 # ECO on the routed database
 # The first round edits 6_final.odb with its SPEF. Its result is extracted
 # in a session of its own, and the second round repairs setup and hold on
 # that extraction. Each step reruns when the content of its inputs changes.
 # The final stage then writes the 7_eco views from the second round.
-eco: $(BUILD)/7_eco.gds
+eco: $(BUILD)/7_eco.gds $(BUILD)/7_eco.png
 
 $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
 
@@ -225,6 +215,17 @@ $(STAMPS)/eco_gds.md5: $(BUILD)/7_eco.def FORCE
 
 $(BUILD)/7_eco.gds: $(STAMPS)/eco_gds.md5
 	$(call stream_gds,$(BUILD)/7_eco.def,$(BUILD)/7_gds.log)
+
+# The layout picture shows the signed-off layout, the ECO's.
+$(STAMPS)/picture.md5: $(BUILD)/7_eco.gds $(BUILD)/7_eco.def flow/layout_picture.py FORCE
+	$(write_stamp)
+
+$(BUILD)/7_eco.png: $(STAMPS)/picture.md5
+	klayout -zz -rd gds=$(BUILD)/7_eco.gds -rd def_file=$(BUILD)/7_eco.def \
+		-rd lef_dir=$(PLATFORM_DIR)/lef -rd out=$@ -r flow/layout_picture.py 2>&1 | tee $(BUILD)/7_picture.log
+
+doc/layout.png: $(BUILD)/7_eco.png
+	cp $< $@
 
 # Hand-off views
 # Timing models at each corner and the abstract come from the ECO views, each

@@ -225,3 +225,72 @@ TT) and then split the leaf with a copy of the buffer on the same input net.
 With the copy's new net unextracted in that session, hold at FF read
 -25 ps, and the trial was not taken into the stage. The leaf stays open in
 the pending list until it is rebuilt and checked after routing.
+
+Fourth round: the clock leaf, and a second pass on extracted wires
+------------------------------------------------------------------
+
+``make signoff`` on a clean checkout of ``7d73a68`` (an empty build folder)
+ended SIGNOFF FAIL on ``clocks`` alone, with setup +7.9 ps at SS and hold
++5.7 ps at FF. A session at TT on that build's ``7_eco.odb`` and
+``7_eco.spef`` listed the register clock pins over 50 ps:
+
+.. code-block:: none
+
+   TT   70.9 u_input.lead_count[1]$_SDFFE_PN0P_/CLK clknet_2_1_0_u_input.control_clk
+   ...  (seven more loads of the same leaf, 66.4 to 70.4 ps)
+   TT   66.9 u_bmu.branch_metric[376]$_DFF_P_/CLK clknet_3_3_0_u_bmu.bmu_clk
+
+These are the nine pins that sign-off reported. There are two faults. The
+leaf buffer ``clkbuf_2_1_0_u_input.control_clk`` stands at (48.7, 77.2) um,
+while its twelve flops lie between x = 3.5 and 30 um and y = 60 and 67 um.
+``u_bmu.branch_metric[376]`` hangs on a net of the tree's third level, which
+drives 16 leaf buffers across the BMU. Its clock arrives at 460.7 ps at SS,
+against 522 ps at its neighbours, and its setup slack as a capture was
+23.8 ps.
+
+The first ECO round now takes every register clock pin over 60 ps at SS
+(some 55 ps at TT). A leaf buffer moves to the centre of its registers. A
+register on an upper net takes the leaf net of the nearest buffer on that
+net. Where a net over the trigger drives anything but registers or buffers,
+the stage stops.
+
+.. code-block:: none
+
+   eco: u_bmu.branch_metric\[376\]$_DFF_P_ (75.9 ps at SS) moved from clknet_3_3_0_u_bmu.bmu_clk to clknet_leaf_74_u_bmu.bmu_clk
+   eco: clkbuf_2_1_0_u_input.control_clk (77.7 ps at SS at u_input.lead_count\[1\]$_SDFFE_PN0P_) moved from (48.7, 77.2) to (14.2, 62.6), the centre of its 12 registers
+   eco: 13 register clock pins over 60 ps at SS, 1 leaf buffers moved
+
+A trial ran the changed stage on a copy of the ``7d73a68`` build. After
+extraction, the worst register clock pin at TT was under 50 ps, and
+``branch_metric[376]`` was clocked at 514.6 ps with its neighbours. But the
+faster clock edge at the moved leaf cost a scan path 8.5 ps of hold, and a
+rerouted BMU path lost setup:
+
+.. code-block:: none
+
+   final: setup WNS -0.9 ps, TNS -1.5 ps at SS, hold WNS -2.8 ps at FF
+   (hold: u_input.seed_index[1]$_DFFE_PP_/QN to u_input.y0[1]$_DFF_P_/SI, launch clock 233.1 ps, slew at CLK 77.1 ps -> 28.6 ps at SS)
+
+The first round judges its edits on the old wires of the nets it changed,
+so no setting of that round could have seen these misses. The ECO therefore
+has a second round. The first round's database is extracted in a session
+of its own, because extraction drops the router's patches. The second round
+then repairs setup by sizing with a 5 ps margin and hold with a 5 ps margin,
+and routes what changed. On the trial build:
+
+.. code-block:: none
+
+   eco: round 2, before, setup WNS -0.9 ps, TNS -1.5 ps at SS, hold WNS -2.8 ps at FF, 0 slew misses
+   [INFO RSZ-0051] Resized 11 instances: 3 up, 0 up match, 0 down, 8 VT
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   eco: round 2, after the repairs, before legalization, setup WNS 7.1 ps, TNS 0.0 ps at SS, hold WNS 5.9 ps at FF, 0 slew misses
+   eco: 0 DRC violations left by the router
+   final: setup WNS 7.2 ps, TNS 0.0 ps at SS, hold WNS 5.8 ps at FF
+
+Each round's detailed route took about 20 minutes on 8 threads, with a peak
+of 25 GB. No net of the trial's final database was left without a wire.
+The second round reported ``removed the wires of 0 of 31 nets``: none of
+the nets at the changed cells still had a wire when the stage looked. Why
+the repair left them without one was not looked into. A count of the nets
+with two pins or more and no wire in the trial's ``7_eco.odb`` gave 0, so
+the incremental routes routed them all.

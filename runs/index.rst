@@ -173,3 +173,41 @@ OpenROAD, with the utilization of the core in parentheses.
      - none
      - none
      - none
+   * - ``make signoff`` on a clean checkout of ``39840d2``
+     - ECO, section Third round
+     - sign-off, SIGNOFF FAIL on slew, setup and clock slew
+     - -2.3
+     - not recorded
+     - not recorded
+     - none reported
+     - not recorded
+     - not recorded
+   * - ``make signoff`` on a clean checkout of ``7d73a68``
+     - ECO, section Fourth round
+     - sign-off, SIGNOFF FAIL on clock-pin slew alone (9 pins, 70.9 ps at TT)
+     - +7.9
+     - 0.0
+     - +5.7
+     - none reported
+     - 0
+     - 11,312 (57%)
+   * - ECO with the clock-leaf step and a second round, trial on a copy of
+       the ``7d73a68`` build
+     - ECO, section Fourth round
+     - ECO views (first round alone: setup -0.9, hold -2.8)
+     - +7.2 (extracted)
+     - 0.0 (extracted)
+     - +5.8 (extracted)
+     - none reported
+     - 0
+     - 11,312 (57%)
+   * - ``make signoff`` on a clean checkout of ``a7f4c86``, stages to
+       detailed route kept from the ``7d73a68`` build
+     - Sign-off on a clean checkout of a7f4c86
+     - sign-off, SIGNOFF PASS, 28 checks passed
+     - +7.2
+     - 0.0
+     - +5.8
+     - none reported
+     - 0
+     - 11,312 (57%)

@@ -1,6 +1,11 @@
 Whole sign-off after the second ECO round
 =========================================
 
+This SIGNOFF PASS is not what the committed flow rebuilds: the database that
+it judged was routed before commit ``fb9fb8b`` changed the functional SDC
+(the ECO run record, section Third round). The signed-off result is in the
+run record Sign-off on a clean checkout of a7f4c86.
+
 ``signoff run signoff/lakebed_det.toml --record -j 14`` ran on the ECO views
 built from commit ``f001e30`` (RTL of ``ff9ee1d``, ``TAPS`` = 4), with the
 power sources of commit ``ed184d9`` and the cases of commit ``2aae7a6``. It
