@@ -85,3 +85,13 @@ the larger of SS and FF.
 
 CI (``.ci/run`` with an empty ``HOME``) passed on a clean checkout of the
 same commit in 21 minutes, run at a lower priority beside this build.
+
+``signoff run signoff/lakebed_det.toml --release -j 6`` then ran on the same
+build from a checkout of commit ``9c251fd``, whose ``runs/signoff.csv``
+holds the figures above. With the release bars, which allow no open item,
+it ended in about 17 minutes:
+
+.. code-block:: none
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS lakebed_det: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
