@@ -290,7 +290,11 @@ and routes what changed. On the trial build:
 Each round's detailed route took about 20 minutes on 8 threads, with a peak
 of 25 GB. No net of the trial's final database was left without a wire.
 The second round reported ``removed the wires of 0 of 31 nets``: none of
-the nets at the changed cells still had a wire when the stage looked. Why
-the repair left them without one was not looked into. A count of the nets
-with two pins or more and no wire in the trial's ``7_eco.odb`` gave 0, so
-the incremental routes routed them all.
+the nets at the changed cells still had a wire when the stage looked. A
+session on the clean build's ``7_1_eco.odb`` counted the nets with a wire
+after each step of the round: 67,941 of 67,941 after reading, removing the
+fillers and starting the incremental route, 67,912 after the setup repair
+(11 cells resized) and 67,911 after the hold repair (one buffer). The
+resizer thus removes the wires of the nets at the cells that it changes. A
+count of the nets with two pins or more and no wire in the trial's
+``7_eco.odb`` gave 0, so the incremental routes routed them all.
