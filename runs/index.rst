@@ -211,3 +211,14 @@ OpenROAD, with the utilization of the core in parentheses.
      - none reported
      - 0
      - 11,312 (57%)
+   * - ``make signoff`` on a clean checkout of ``9c251fd`` with an empty
+       build folder
+     - Sign-off on a clean checkout of a7f4c86, section From an empty build
+       folder
+     - sign-off, SIGNOFF PASS, 28 checks passed
+     - +7.2
+     - 0.0
+     - +5.8
+     - none reported
+     - 0
+     - 11,312 (57%)

@@ -95,3 +95,22 @@ it ended in about 17 minutes:
 
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS lakebed_det: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+From an empty build folder
+--------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 14"`` then ran on a clean
+checkout of commit ``9c251fd`` with an empty build folder, from 17:22 to
+19:55 UTC for the flow and the whole sign-off. Every database that it wrote
+equals the one above byte for byte (``2_pdn.odb``, ``3_chains.odb``,
+``4_cts.odb``, ``5_1_grt.odb``, ``5_route.odb``, ``6_final.odb``,
+``7_eco.odb``, ``6_final.def``, ``7_eco.def``, ``7_eco.v``). The synthesis
+netlist differs only in the source paths of its attributes, the SPEF only
+in its date line, and the GDS in bytes that were not looked into. The ECO
+lines and the sign-off figures are the same:
+
+.. code-block:: none
+
+   final: setup WNS 7.2 ps, TNS 0.0 ps at SS, hold WNS 5.8 ps at FF
+   figures: ... setup_slack_ns=0.007213 hold_slack_ns=0.005793 ...
+   SIGNOFF PASS lakebed_det: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
