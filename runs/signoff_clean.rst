@@ -114,3 +114,7 @@ lines and the sign-off figures are the same:
    final: setup WNS 7.2 ps, TNS 0.0 ps at SS, hold WNS 5.8 ps at FF
    figures: ... setup_slack_ns=0.007213 hold_slack_ns=0.005793 ...
    SIGNOFF PASS lakebed_det: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's scripts and their negative runs passed as above (SLVT 18.6%
+of 67,589 cells, idle 5.4% and half load 55.1% of 29.551 mW, 8 chains of
+4,879 flops), and ``make signoff`` ended with status 0 at 20:08 UTC.
