@@ -299,9 +299,11 @@ if {$eco_round == 1} {
     # The first round's edits were judged on the old wires of the nets they
     # changed. Setup is repaired by sizing, as in the first round, and hold with
     # a margin by delay buffers, on the extracted wires of the first round.
+    # The hold margin is 12 ps, because flat timing of a top that holds the
+    # block can read hold inside it a few picoseconds worse than the block alone.
     repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffering \
         -skip_buffer_removal -max_utilization $max_utilization_repair
-    repair_timing -hold -hold_margin 5 -max_utilization $max_utilization_repair
+    repair_timing -hold -hold_margin 12 -max_utilization $max_utilization_repair
     report_eco "round 2, after the repairs, before legalization"
 }
 

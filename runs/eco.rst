@@ -298,3 +298,58 @@ fillers and starting the incremental route, 67,912 after the setup repair
 resizer thus removes the wires of the nets at the cells that it changes. A
 count of the nets with two pins or more and no wire in the trial's
 ``7_eco.odb`` gave 0, so the incremental routes routed them all.
+
+Fifth round: hold margin
+------------------------
+
+The signed-off build had +5.8 ps of hold slack at FF, on short paths from
+``u_bmu.branch_error`` to ``u_acs.survivor_error`` and on scan paths in the
+pass-through. Flat timing of a top that holds a block can read hold inside
+it a few picoseconds worse than the block alone, so that slack left the
+integrator almost nothing. The sign-off run at FF listed 129 hold endpoints
+under 12 ps, 40 of them under 10 ps, with at least 36 ps of setup slack at
+SS on each.
+
+The second round now repairs hold with a margin of 12 ps in place of 5 ps.
+Setup repair and the first round are unchanged. A trial ran the changed
+round on the ``7_1_eco.odb`` and ``7_1_eco.spef`` of the build from an
+empty folder at ``9c251fd``:
+
+.. code-block:: none
+
+   [INFO RSZ-0046] Found 134 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 162 hold buffers.
+   eco: round 2, after the repairs, before legalization, setup WNS 7.1 ps, TNS 0.0 ps at SS, hold WNS 12.0 ps at FF, 0 slew misses
+   eco: 0 DRC violations left by the router
+   final: setup WNS 7.3 ps, TNS 0.0 ps at SS, hold WNS 11.3 ps at FF
+
+Its detailed route took 4 iterations (360, 113, 106 and 0 violations). A
+whole sign-off run on the trial's GDS ended SIGNOFF PASS with 29 checks.
+
+.. list-table:: Trial against the signed-off build (sign-off's figures)
+   :header-rows: 1
+
+   * - Figure
+     - Hold margin 5 ps
+     - Hold margin 12 ps
+   * - Setup slack at SS (ps)
+     - +7.2
+     - +7.3
+   * - Hold slack at FF, both modes (ps)
+     - +5.8
+     - +11.3
+   * - Hold slack at TT, both modes (ps)
+     - +12.8
+     - +17.4
+   * - Placed cells
+     - 67,589
+     - 67,750
+   * - Cell area (um2)
+     - 8,420.3
+     - 8,436.7
+   * - Power at TT (mW)
+     - 54.70
+     - 54.71
+
+The worst hold paths are now scan paths inside the traceback's reorder
+buffer (``u_traceback.reorder_odd`` to ``reorder_even``), at 11.3 to 11.6 ps.
