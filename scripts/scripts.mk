@@ -3,6 +3,7 @@
 SCRIPTS_ODB ?= build/flow/7_eco.odb
 SCRIPTS_NETLIST ?= build/flow/7_eco.v
 SCRIPTS_DEF ?= build/flow/7_eco.def
+SCRIPTS_SPEF ?= build/flow/7_eco.spef
 SCRIPTS_THREADS ?= 4
 SCRIPTS_RUN = openroad -no_init -no_splash -exit -threads $(SCRIPTS_THREADS)
 SCRIPTS_VERILATE = verilator --binary --timing -j $(SCRIPTS_THREADS) -Wno-fatal -Wno-lint -Wno-style
@@ -12,11 +13,11 @@ PYTHON ?= /usr/bin/python3
 
 .PHONY: scripts scripts-negative vt_share vt_share-negative power_ratio power_ratio-negative
 .PHONY: clock_slew clock_slew-negative scan_shift scan_shift-negative scripts-force
-.PHONY: power_sources power_sources-negative
+.PHONY: power_sources power_sources-negative bus_slew bus_slew-negative
 
-scripts: power_sources vt_share power_ratio clock_slew scan_shift
+scripts: power_sources vt_share power_ratio clock_slew scan_shift bus_slew
 scripts-negative: power_sources-negative vt_share-negative power_ratio-negative clock_slew-negative \
-	scan_shift-negative
+	scan_shift-negative bus_slew-negative
 
 # Inputs of each run
 # The database and netlist are never prerequisites, because the Makefile has
@@ -175,4 +176,27 @@ power_sources-negative:
 	  echo "power_sources-negative: FAIL, the comparison accepted a missing strap"; exit 1; \
 	else \
 	  echo "power_sources-negative: PASS, the comparison rejected a missing strap"; \
+	fi
+
+# Slew on the pass-through crossing, review finding R10
+BUS_SLEW_DIR = build/scripts/bus_slew
+BUS_SLEW_RUN = SCRIPTS_ODB=$(SCRIPTS_ODB) FLOW_HOME=$(FLOW_HOME) $(SCRIPTS_RUN) scripts/bus_slew.tcl
+
+bus_slew:
+	mkdir -p $(BUS_SLEW_DIR)
+	SCRIPTS_SPEF=$(SCRIPTS_SPEF) $(BUS_SLEW_RUN) 2>&1 | tee $(BUS_SLEW_DIR)/bus_slew.log
+	@grep -q "^bus_slew: PASS" $(BUS_SLEW_DIR)/bus_slew.log
+
+# A copy of the SPEF without the crossing nets must fail.
+bus_slew-negative:
+	mkdir -p $(BUS_SLEW_DIR)
+	$(PYTHON) scripts/spef_without_nets.py --spef $(SCRIPTS_SPEF) --prefix 'u_passthru.stage1_q[' \
+	  --out $(BUS_SLEW_DIR)/negative.spef
+	@if SCRIPTS_SPEF=$(BUS_SLEW_DIR)/negative.spef $(BUS_SLEW_RUN) > $(BUS_SLEW_DIR)/negative.log 2>&1; then \
+	  echo "bus_slew-negative: FAIL, the script passed a SPEF without the crossing nets"; exit 1; \
+	elif grep "^bus_slew: FAIL, 144 of the 144 crossing nets have no parasitics" $(BUS_SLEW_DIR)/negative.log; then \
+	  echo "bus_slew-negative: PASS, the script failed a SPEF without the crossing nets"; \
+	else \
+	  tail -1 $(BUS_SLEW_DIR)/negative.log; \
+	  echo "bus_slew-negative: FAIL, the script stopped before reading the crossing nets"; exit 1; \
 	fi
