@@ -103,9 +103,10 @@ flow check or the run record that covers it.
      - Placed timing at SS with scan flops in, in the placement run record.
        After extraction the bus nets reached 464 ps at SS, because the
        QN-only stage-one flops drive them through an ``INVx1``. The ECO stage
-       sizes those inverters to ``INVx4``: 197 ps at worst in the run record
-       Sign-off on a clean checkout of a7f4c86, and sign-off's electrical
-       check holds every bus net to 320 ps.
+       sizes those inverters to ``INVx4``. The ``bus_slew`` script of
+       ``make signoff`` reads the crossing nets at SS after extraction:
+       197 ps at worst in the run record Sign-off on a clean checkout of
+       509811e. Sign-off's electrical check holds every bus net to 320 ps.
    * - R11
      - serious
      - A seed write waits in the seed store behind a load. ``reg_rst_n``

@@ -222,3 +222,23 @@ OpenROAD, with the utilization of the core in parentheses.
      - none reported
      - 0
      - 11,312 (57%)
+   * - ECO with a hold margin of 12 ps in the second round, trial on a copy
+       of the ``9c251fd`` build, with a whole sign-off
+     - ECO, section Fifth round
+     - sign-off, SIGNOFF PASS, 29 checks passed
+     - +7.3
+     - 0.0
+     - +11.3
+     - none reported
+     - 0
+     - 11,329 (57%)
+   * - ``make signoff`` on a clean checkout of ``509811e``, stages to the
+       final stage kept from the ``a7f4c86`` build
+     - Sign-off on a clean checkout of 509811e
+     - sign-off, SIGNOFF PASS, 28 checks passed
+     - +7.3
+     - 0.0
+     - +11.3
+     - none reported
+     - 0
+     - 11,329 (57%)

@@ -118,3 +118,10 @@ lines and the sign-off figures are the same:
 The project's scripts and their negative runs passed as above (SLVT 18.6%
 of 67,589 cells, idle 5.4% and half load 55.1% of 29.551 mW, 8 chains of
 4,879 flops), and ``make signoff`` ended with status 0 at 20:08 UTC.
+
+Since then
+----------
+
+The ECO's second round now repairs hold with a 12 ps margin, and the run
+record Sign-off on a clean checkout of 509811e holds the sign-off of that
+build. The figures above are no longer those of the committed flow.
