@@ -20,8 +20,9 @@ Hand-off views
    * - File
      - Contents
    * - ``lakebed_det.gds``
-     - layout, with the standard cells and SRAMs as instances of the ASAP7
-       platform's cells
+     - layout, with the standard cells as instances of the ASAP7 platform's
+       cells. The SRAM cells are empty, because the platform's fakeram
+       macros have no layout, so their layout must be merged at the SoC.
    * - ``lakebed_det.lef``
      - abstract with pins and obstructions on M1 to M7
    * - ``lakebed_det_ss.lib``, ``_tt.lib``, ``_ff.lib``
@@ -50,12 +51,13 @@ edge. Signal routing stays on M1 to M7, so your routes may cross the block on
 M8 and above.
 
 ``VDD`` and ``VSS`` are M7 straps 0.544 um wide, one pair every 10.8 um,
-running the full height of the die. Cross them with M8 straps and via them at
-each crossing with a strap of the same net. The static IR drop was computed
+running the full height of the die. Cross them with M8 straps, and connect each
+crossing of straps of the same net with vias. The static IR drop was computed
 with one M8 strap of each net every 21.6 um (``VDD`` from y = 5.4 um, ``VSS``
 from y = 16.2 um), fed at those crossings. With 1.2 mW on each decision
 bank and 2 mW on each seed bank, it was 1.16% on ``VDD`` and 1.33% on
-``VSS`` (an estimate, because the SRAM power is taken from the requirements).
+``VSS`` (an estimate, because the SRAM power is the specification's figure and not a
+measured one).
 A sparser grid over the block needs a new drop analysis. Your own drop adds to
 the block's, so the 3% budget is shared between the two levels.
 
@@ -128,8 +130,8 @@ block, from the clock edge at the mean arrival.
 
 Hold is met at 0 ps of external delay on every port. ``rst_n`` and
 ``reg_rst_n`` are asynchronous and enter two-flop synchronizers. Each must be
-held low for 16 ``clk`` cycles and 4 ``reg_clk`` cycles, as the specification,
-section Resets, describes.
+held low for at least 16 ``clk`` cycles and at least 4 ``reg_clk`` cycles, as
+the specification, section Resets, describes.
 
 Timing margin
 -------------
