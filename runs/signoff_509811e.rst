@@ -110,3 +110,15 @@ Liberty models give the ``clk`` clock tree as 333 to 436 ps at SS and 193
 to 247 ps at FF, and the clock-to-output delay of ``dec_valid`` as 595 ps at
 SS and 312 ps at FF at the smallest load, so the fast model carries fast
 delays.
+
+``signoff run signoff/lakebed_det.toml --release -j 7`` then ran on the same
+build from a checkout of commit ``54d1589``, whose ``runs/signoff.csv``
+holds the figures above, and ended in about 14 minutes:
+
+.. code-block:: none
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS lakebed_det: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI (``.ci/run`` with an empty ``HOME``) passed on a clean checkout of
+``54d1589`` in 20 minutes, beside the release run.
