@@ -14,6 +14,8 @@ module lakebed_det_tb;
     localparam int  AccessCycles   = 10;
     localparam int  ResetClkCycles = 16;
     localparam int  ResetRegCycles = 4;
+    localparam int  ResumeCycles   = 16;
+    localparam int  BlockSymbols   = 64;
 
     // Start reg_clk off the clk grid so that edges of the two clocks rarely meet.
     localparam real RegPhaseNs = 1.37;
@@ -187,6 +189,7 @@ module lakebed_det_tb;
     int          preload_at [$];
     logic [31:0] case_id;
     int          taps = 0;
+    int          case_end = 0;
 
     task automatic load_case(string name);
         string path;
@@ -234,6 +237,7 @@ module lakebed_det_tb;
             fail($sformatf("%s: no end mark after %0d sectors", path, sectors.size()));
             finish_bench();
         end
+        case_end = position + 1;
         $display("%s: read %s, TAPS %0d, %0d seed sets, %0d sectors", test_name, path,
                  taps, preload_index.size(), sectors.size());
 
@@ -406,6 +410,12 @@ module lakebed_det_tb;
             previous_ack = reg_ack;
         end
     end
+
+    // Time of the last reg_ack rise
+    real ack_rise_time = 0.0;
+
+    always @(posedge reg_ack)
+        ack_rise_time = $realtime;
 
     // Register port master
 
@@ -1024,11 +1034,96 @@ module lakebed_det_tb;
         scramble_enable = 1'b1;
         preload_case();
         write_ctrl_for(0);
+        if (name == "sector_ends") begin
+            add_block_repeat('hE8);
+            add_plain_sector('hE9, 300);
+        end
         if (name == "lead")
             run_sectors(0, sectors.size() - 1, PatternFull, 3);
         else
             run_sectors(0, sectors.size() - 1, PatternRandom);
         finish_status_check("STATUS after the sectors");
+    endtask
+
+    // Blocks that a sector fills, each sector starting on a block boundary
+    function automatic int block_count(int first, int last);
+        int count = 0;
+        for (int s = first; s <= last; s++)
+            count += (sectors[s].length + BlockSymbols - 1) / BlockSymbols;
+        return count;
+    endfunction
+
+    // Repeat the first sector of whole blocks at the end of the case, on a copy of the set that
+    // it loaded, so that its last block lands in another bank
+    task automatic add_block_repeat(int index);
+        int      source;
+        int      seed_at;
+        sector_t sector;
+
+        source = -1;
+        foreach (sectors[s])
+            if (source < 0 && sectors[s].length > 0 && sectors[s].length % BlockSymbols == 0)
+                source = s;
+        if (source < 0)
+            return;
+
+        // Find the set that the sector loads
+        seed_at = -1;
+        for (int s = 0; s < source; s++)
+            if (sectors[s].index == sectors[source].index)
+                seed_at = sectors[s].saved;
+        for (int set = 0; set < preload_index.size() && seed_at < 0; set++)
+            if (preload_index[set] == sectors[source].index)
+                seed_at = preload_at[set];
+        for (int word = 0; word < 4; word++)
+            seed_write(index, word, words[seed_at + word]);
+
+        sector = sectors[source];
+        sector.index = index;
+        sectors.push_back(sector);
+        $display("%s: sector %0d repeats sector %0d at index %02h, its last block in bank %0d", test_name,
+                 sectors.size() - 1, source, index, (block_count(0, sectors.size() - 1) - 1) % 4);
+    endtask
+
+    // Add a sector with LMS off on a noiseless channel of one lag-0 tap per reader, at 30 samples.
+    // The tap lies in the top 32 LSBs below saturation, where it must stay put, so every set keeps
+    // the seed taps and the decisions are the symbols sent.
+    task automatic add_plain_sector(int index, int length);
+        localparam logic [9:0] Tap = 10'd480;
+        localparam logic [6:0] Level = 7'd30;
+        localparam int         Opening = 17;
+        localparam logic [1:0] Tour [Opening] = '{0, 0, 1, 1, 0, 2, 1, 2, 0, 3, 1, 3, 2, 2, 3, 3, 0};
+        sector_t     sector;
+        logic [31:0] seed [4];
+        logic [1:0]  symbol;
+        logic [6:0]  sample [2];
+
+        sector.index = index;
+        sector.ctrl = 32'h00000020;
+        sector.length = length;
+        sector.samples = case_end;
+        sector.decisions = sector.samples + length;
+        sector.saved = sector.decisions + length;
+        case_end = sector.saved + 4;
+
+        // Seed the lag-0 main tap of each reader, with junk above the taps
+        for (int word = 0; word < 4; word++) begin
+            seed[word] = $urandom & ~tap_mask(word);
+            if (word % 2 == 0)
+                seed[word] |= 32'(Tap);
+            seed_write(index, word, seed[word]);
+            words[sector.saved + word] = seed[word] & tap_mask(word);
+        end
+
+        // Pass every state first, then send random symbols
+        for (int i = 0; i < length; i++) begin
+            symbol = (i < Opening) ? Tour[i] : 2'($urandom);
+            for (int reader = 0; reader < 2; reader++)
+                sample[reader] = symbol[reader] ? Level : -Level;
+            words[sector.samples + i] = {18'd0, sample[1], sample[0]};
+            words[sector.decisions + i] = {30'd0, symbol};
+        end
+        sectors.push_back(sector);
     endtask
 
     // Register run
@@ -1203,6 +1298,11 @@ module lakebed_det_tb;
                     if (sector_ends_seen == ends && data != old_word && data != words[sectors[0].saved])
                         fail($sformatf("seed word read during the save is %08h, neither %08h nor %08h", data,
                                        old_word, words[sectors[0].saved]));
+
+                    // A read acknowledged before dec_sector_end was taken while the sequence ran
+                    reg_read_word(AddrStatus, data);
+                    if (sector_ends_seen == ends && (data[StatusInSector] || !data[StatusBusy]))
+                        fail($sformatf("STATUS %08h before dec_sector_end, expected BUSY and not IN_SECTOR", data));
                 end
             end
         join
@@ -1272,6 +1372,7 @@ module lakebed_det_tb;
         int          duration;
         real         accept_time;
         real         ack_time;
+        real         shortest_ns;
 
         load_case("lead");
         ack_limit = 1000;
@@ -1363,6 +1464,9 @@ module lakebed_det_tb;
         $display("%s: a seed read takes about %0d clk cycles", test_name, duration);
 
         // Sweep the reset across a read and a write
+        // Scramble the port inputs after acceptance, so that an access taken again after the
+        // reset does the wrong thing.
+        scramble_enable = 1'b1;
         for (int write = 0; write < 2; write++) begin
             for (int offset = 0; offset <= duration; offset++) begin
                 int word;
@@ -1396,6 +1500,35 @@ module lakebed_det_tb;
         end
         seed_check('hE1, "seed words written across rst_n");
         seed_check(0, "seed set 0 after the sweep");
+
+        // A write accepted as rst_n falls waits for the hold after the reset
+        // The channel leaves reset at the second clk edge after rst_n rises and then serves
+        // nothing for 16 cycles, and the acknowledge toggle needs two reg_clk edges to cross back.
+        $display("%s: CTRL writes accepted as rst_n falls", test_name);
+        shortest_ns = 1000.0;
+        for (int trial = 0; trial < 4; trial++) begin
+            real earliest_ns;
+            value = $urandom;
+            fork
+                reg_write_word(AddrCtrl, value);
+                begin
+                    @(request_raised);
+                    #(RegPeriodNs / 2.0 - random_range(30, 200) / 100.0);
+                    pulse_resets(1'b1, 1'b0, reset_ns);
+                end
+            join
+            earliest_ns = (ResumeCycles + 1) * period_ns + 2.0 * RegPeriodNs;
+            if (!last_acked)
+                fail("CTRL write accepted as rst_n fell was not acknowledged");
+            else if (ack_rise_time - channel_rise_time < earliest_ns)
+                fail($sformatf("reg_ack %0.2f ns after rst_n rose for a write held through it, expected %0.2f ns or more",
+                               ack_rise_time - channel_rise_time, earliest_ns));
+            if (last_acked && ack_rise_time - channel_rise_time < shortest_ns)
+                shortest_ns = ack_rise_time - channel_rise_time;
+            reg_check(AddrCtrl, value & CtrlMask, '1, "CTRL written as rst_n fell");
+        end
+        $display("%s: reg_ack at least %0.2f ns after rst_n rose", test_name, shortest_ns);
+        scramble_enable = 1'b0;
 
         // A request made during the reset lands after it
         $display("%s: request during rst_n", test_name);
