@@ -261,7 +261,8 @@ Decision ``i`` of a sector is driven in the fourth cycle after the cycle in
 which sample ``i + 257`` of that sector is presented. The last 257 decisions
 of a sector leave after the sector end, in order and at most one per cycle,
 followed by ``dec_sector_end``, all within 480 cycles of the sector-end
-cycle.
+cycle. For a given sector length the delay to ``dec_sector_end`` is
+always the same.
 
 Where requests meet
 -------------------

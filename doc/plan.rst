@@ -290,9 +290,11 @@ enable, so the last sector of a read leaves without further samples:
 The flush takes at most ``(64 - r) + (r + 64) + 3 x 64 + r`` reads and
 outputs, 384 cycles at ``r`` = 64. With the drain, the search, the save and
 the output pipeline, ``dec_sector_end`` comes within 480 cycles of the sector
-end cycle, which the 512-cycle gap covers. A sector with no symbol saves its
-seed taps unchanged, with the bits above them cleared, and gives
-``dec_sector_end`` alone.
+end cycle, which the 512-cycle gap covers. The sequence runs on its own
+schedule, so for a given sector length ``dec_sector_end`` always comes the
+same number of cycles after the sector end, whatever the register port does.
+A sector with no symbol saves its seed taps unchanged, with the bits above
+them cleared, and gives ``dec_sector_end`` alone.
 
 The decisions are equivalent to a traceback from state 0 over block ``k + 1``
 for every block ``k`` up to ``c - 3``, and from the best final state for the

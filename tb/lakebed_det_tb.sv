@@ -256,6 +256,229 @@ module lakebed_det_tb;
         return words[sectors[s].decisions + i][1:0];
     endfunction
 
+    // Detector model
+    // The bench keeps its own copy of the specification's algorithm to give the results of the
+    // sectors that it makes itself. It is held to the committed cases at the start of a case run.
+
+    int          model_set [3][16][2][6];
+    int          model_metric [16];
+    int          model_history [16][2];
+    int          model_newer [16][2];
+    int          model_older [16][2];
+    int          model_best;
+    logic [31:0] model_decisions [$];
+    logic [1:0]  model_symbols [$];
+    logic [31:0] model_saved [4];
+
+    function automatic int level(int symbol, int track);
+        return ((symbol >> track) & 1) != 0 ? 1 : -1;
+    endfunction
+
+    // Sign of a tap on branch b, which spans the symbols (b / 16, b / 4 mod 4, b mod 4)
+    function automatic int tap_sign(int b, int reader, int tap);
+        int lag;
+        int symbol;
+        lag = (tap < 3) ? tap : tap - 3;
+        symbol = (lag == 0) ? b / 16 : (lag == 1) ? (b / 4) % 4 : b % 4;
+        return level(symbol, (tap < 3) ? reader : 1 - reader);
+    endfunction
+
+    function automatic int clamp(int value, int low, int high);
+        return (value < low) ? low : (value > high) ? high : value;
+    endfunction
+
+    function automatic bit metric_less(int a, int b);
+        return ((a - b) & 4095) >= 2048;
+    endfunction
+
+    function automatic int seed_tap(logic [31:0] seed [4], int reader, int tap);
+        logic [63:0] bank;
+        bank = {seed[2 * reader + 1], seed[2 * reader]};
+        return int'($signed(bank[10 * tap +: 10]));
+    endfunction
+
+    // Expected sample of a branch from the set that its source state held after symbol n-3
+    function automatic int model_sum(int b, int reader);
+        int sum = 0;
+        for (int tap = 0; tap < taps; tap++)
+            sum += model_set[0][b % 16][reader][tap] * tap_sign(b, reader, tap);
+        return sum;
+    endfunction
+
+    function automatic int branch_error(int sample, int sum);
+        return clamp((16 * sample - sum) >>> 4, -16, 15);
+    endfunction
+
+    // Run one sector through the model from its seed words
+    function automatic void model_sector(int s, logic [31:0] seed [4]);
+        int          error [64][2];
+        int          choice [16];
+        int          previous;
+        int          candidate;
+        int          best;
+        int          next_set [16][2][6];
+        int          next_metric [16];
+        int          next_history [16][2];
+        int          next_newer [16][2];
+        int          next_older [16][2];
+        int          shift;
+        int          sign;
+        int          sample [2];
+        logic [31:0] word;
+        logic [63:0] bank;
+
+        // Load the seed into every state
+        for (int state = 0; state < 16; state++) begin
+            for (int reader = 0; reader < 2; reader++) begin
+                for (int tap = 0; tap < taps; tap++)
+                    for (int age = 0; age < 3; age++)
+                        model_set[age][state][reader][tap] = seed_tap(seed, reader, tap);
+                model_history[state][reader] = 0;
+                model_newer[state][reader] = 0;
+                model_older[state][reader] = 0;
+            end
+            model_metric[state] = 0;
+        end
+        model_decisions.delete();
+        shift = int'(sectors[s].ctrl[6:4]);
+
+        for (int n = 0; n < sectors[s].length; n++) begin
+            word = words[sectors[s].samples + n];
+            sample[0] = int'($signed(word[6:0]));
+            sample[1] = int'($signed(word[13:7]));
+
+            // Branch errors from the sets after symbol n-3
+            for (int b = 0; b < 64; b++)
+                for (int reader = 0; reader < 2; reader++)
+                    error[b][reader] = branch_error(sample[reader], model_sum(b, reader));
+
+            // Add, compare and select
+            word = '0;
+            for (int state = 0; state < 16; state++) begin
+                choice[state] = 0;
+                for (int w = 0; w < 4; w++) begin
+                    previous = 4 * (state % 4) + w;
+                    candidate = (model_metric[previous] + error[4 * state + w][0] * error[4 * state + w][0]
+                                 + error[4 * state + w][1] * error[4 * state + w][1]) & 4095;
+                    if (w == 0 || metric_less(candidate, best)) begin
+                        choice[state] = w;
+                        best = candidate;
+                    end
+                end
+                next_metric[state] = best;
+                word[2 * state +: 2] = 2'(choice[state]);
+            end
+            model_decisions.push_back(word);
+
+            // Inherit the winner's set, stepped on the error of symbol n-2
+            for (int state = 0; state < 16; state++) begin
+                previous = 4 * (state % 4) + choice[state];
+                for (int reader = 0; reader < 2; reader++) begin
+                    for (int tap = 0; tap < taps; tap++) begin
+                        next_set[state][reader][tap] = model_set[2][previous][reader][tap];
+                        if (sectors[s].ctrl[0]) begin
+                            sign = tap_sign(16 * choice[state] + 4 * model_history[previous][0]
+                                            + model_history[previous][1], reader, tap);
+                            next_set[state][reader][tap] = clamp(next_set[state][reader][tap]
+                                + ((sign * model_older[previous][reader]) >>> shift), -512, 511);
+                        end
+                    end
+                    next_older[state][reader] = model_newer[previous][reader];
+                    next_newer[state][reader] = error[4 * state + choice[state]][reader];
+                end
+                next_history[state][0] = choice[state];
+                next_history[state][1] = model_history[previous][0];
+            end
+            model_metric = next_metric;
+            model_history = next_history;
+            model_newer = next_newer;
+            model_older = next_older;
+            model_set[0] = model_set[1];
+            model_set[1] = model_set[2];
+            model_set[2] = next_set;
+        end
+
+        // Save the best state's set with the bits above the taps cleared
+        best = 0;
+        for (int state = 1; state < 16; state++)
+            if (metric_less(model_metric[state], model_metric[best]))
+                best = state;
+        for (int reader = 0; reader < 2; reader++) begin
+            bank = '0;
+            for (int tap = 0; tap < taps; tap++)
+                bank[10 * tap +: 10] = 10'(model_set[2][best][reader][tap]);
+            model_saved[2 * reader] = bank[31:0];
+            model_saved[2 * reader + 1] = bank[63:32];
+        end
+        model_best = best;
+        model_traceback(sectors[s].length);
+    endfunction
+
+    // Trace back from state 0 over the next block up to block c-3, and from the best final
+    // state over the last three blocks
+    function automatic void model_traceback(int length);
+        int          last_block;
+        int          state;
+        logic [31:0] word;
+
+        model_symbols.delete();
+        for (int i = 0; i < length; i++)
+            model_symbols.push_back(2'd0);
+        last_block = (length + BlockSymbols - 1) / BlockSymbols - 1;
+        for (int block = 0; block < last_block - 2; block++) begin
+            state = 0;
+            for (int i = BlockSymbols * (block + 2) - 1; i >= BlockSymbols * (block + 1); i--) begin
+                word = model_decisions[i];
+                state = 4 * (state % 4) + int'(word[2 * state +: 2]);
+            end
+            for (int i = BlockSymbols * (block + 1) - 1; i >= BlockSymbols * block; i--) begin
+                model_symbols[i] = 2'(state / 4);
+                word = model_decisions[i];
+                state = 4 * (state % 4) + int'(word[2 * state +: 2]);
+            end
+        end
+        state = model_best;
+        for (int i = length - 1; i >= BlockSymbols * ((last_block > 2) ? last_block - 2 : 0); i--) begin
+            model_symbols[i] = 2'(state / 4);
+            word = model_decisions[i];
+            state = 4 * (state % 4) + int'(word[2 * state +: 2]);
+        end
+    endfunction
+
+    // Compare the model with the decisions and saved sets of every sector in the case
+    task automatic model_check_case();
+        logic [31:0] store [int][4];
+        logic [31:0] seed [4];
+        int          mismatches = 0;
+
+        for (int set = 0; set < preload_index.size(); set++)
+            for (int word = 0; word < 4; word++)
+                store[preload_index[set]][word] = words[preload_at[set] + word];
+        foreach (sectors[s]) begin
+            seed = store[sectors[s].index];
+            model_sector(s, seed);
+            for (int i = 0; i < sectors[s].length; i++)
+                if (model_symbols[i] != expected_bits(s, i))
+                    mismatches++;
+            for (int word = 0; word < 4; word++)
+                if (model_saved[word] != words[sectors[s].saved + word])
+                    mismatches++;
+            store[sectors[s].index] = model_saved;
+        end
+        if (mismatches != 0)
+            fail($sformatf("the bench model differs from the case in %0d decisions and saved words", mismatches));
+        $display("%s: bench model agrees with %0d sectors of the case", test_name, sectors.size());
+    endtask
+
+    // Fill in the decisions and the saved set of a sector that the bench made
+    task automatic model_expect(int s, logic [31:0] seed [4]);
+        model_sector(s, seed);
+        for (int i = 0; i < sectors[s].length; i++)
+            words[sectors[s].decisions + i] = 32'(model_symbols[i]);
+        for (int word = 0; word < 4; word++)
+            words[sectors[s].saved + word] = model_saved[word];
+    endtask
+
     // Read-data bus
 
     logic [143:0] bus_stage1;
@@ -303,6 +526,24 @@ module lakebed_det_tb;
         expected.push_back(entry);
     endtask
 
+    // The sector-end sequence depends only on the sector, so sectors of one length must give
+    // dec_sector_end at one delay from the end strobe, whatever ran before them.
+    int end_delay_of [int];
+
+    function automatic void check_end_delay(expectation_t head);
+        int length;
+        int delay;
+        length = sectors[head.sector].length;
+        delay = cycle - (head.due - FlushCycles);
+        if (length == 0)
+            return;
+        if (!end_delay_of.exists(length))
+            end_delay_of[length] = delay;
+        else if (end_delay_of[length] != delay)
+            fail($sformatf("sector %0d: dec_sector_end %0d cycles after the end, %0d after an earlier sector of %0d symbols",
+                           head.sector, delay, end_delay_of[length], length));
+    endfunction
+
     function automatic void check_decisions();
         expectation_t head;
 
@@ -322,6 +563,7 @@ module lakebed_det_tb;
             if (expected.size() > 0 && expected[0].kind == KindEnd) begin
                 head = expected.pop_front();
                 sector_ends_seen++;
+                check_end_delay(head);
             end else if (expected.size() > 0) begin
                 fail($sformatf("dec_sector_end before decision %0d of sector %0d", expected[0].symbol, expected[0].sector));
             end else begin
@@ -505,8 +747,9 @@ module lakebed_det_tb;
         reg_access(1'b1, address, data, unused, keep);
     endtask
 
+    // Reads carry junk write data, which must change nothing
     task automatic reg_read_word(logic [10:0] address, output logic [31:0] data, input bit keep = 1'b0);
-        reg_access(1'b0, address, '0, data, keep);
+        reg_access(1'b0, address, $urandom, data, keep);
     endtask
 
     task automatic reg_check(logic [10:0] address, logic [31:0] value, logic [31:0] mask, string what,
@@ -1031,12 +1274,16 @@ module lakebed_det_tb;
 
     task automatic run_case(string name);
         load_case(name);
+        model_check_case();
         scramble_enable = 1'b1;
         preload_case();
         write_ctrl_for(0);
         if (name == "sector_ends") begin
             add_block_repeat('hE8);
             add_plain_sector('hE9, 300);
+            add_plain_sector('hEA, 2 * BlockSymbols);
+            add_carry_sectors('h40);
+            add_tie_sectors('h60);
         end
         if (name == "lead")
             run_sectors(0, sectors.size() - 1, PatternFull, 3);
@@ -1083,6 +1330,151 @@ module lakebed_det_tb;
         sectors.push_back(sector);
         $display("%s: sector %0d repeats sector %0d at index %02h, its last block in bank %0d", test_name,
                  sectors.size() - 1, source, index, (block_count(0, sectors.size() - 1) - 1) % 4);
+    endtask
+
+    // Start a sector of the bench's own at the end of the case words
+    function automatic int new_sector(int index, logic [31:0] ctrl, int length);
+        sector_t sector;
+        sector.index = index;
+        sector.ctrl = ctrl;
+        sector.length = length;
+        sector.samples = case_end;
+        sector.decisions = sector.samples + length;
+        sector.saved = sector.decisions + length;
+        case_end = sector.saved + 4;
+        sectors.push_back(sector);
+        return sectors.size() - 1;
+    endfunction
+
+    // Write a seed set with junk above the taps, and pack its words
+    task automatic write_seed(int index, int set [2][6], output logic [31:0] seed [4]);
+        logic [63:0] bank;
+        for (int reader = 0; reader < 2; reader++) begin
+            bank = {$urandom, $urandom};
+            for (int tap = 0; tap < taps; tap++)
+                bank[10 * tap +: 10] = 10'(set[reader][tap]);
+            seed[2 * reader] = bank[31:0];
+            seed[2 * reader + 1] = bank[63:32];
+        end
+        for (int word = 0; word < 4; word++)
+            seed_write(index, word, seed[word]);
+    endtask
+
+    // Present the symbols x(-2) onwards on a channel equal to the set, with the given errors
+    // at symbol 0 and none after it
+    function automatic void noiseless_samples(int s, int set [2][6], int symbol [$], int error [2]);
+        int b;
+        int sum;
+        int sample [2];
+        for (int n = 0; n < sectors[s].length; n++) begin
+            b = 16 * symbol[n + 2] + 4 * symbol[n + 1] + symbol[n];
+            for (int reader = 0; reader < 2; reader++) begin
+                sum = 0;
+                for (int tap = 0; tap < taps; tap++)
+                    sum += set[reader][tap] * tap_sign(b, reader, tap);
+                sample[reader] = clamp(((sum + 15) >>> 4) + (n == 0 ? error[reader] : 0), -64, 63);
+            end
+            words[sectors[s].samples + n] = {18'd0, 7'(sample[1]), 7'(sample[0])};
+        end
+    endfunction
+
+    function automatic bit sent_symbols_decided(int s, int symbol [$]);
+        for (int n = 0; n < sectors[s].length; n++)
+            if (model_symbols[n] != 2'(symbol[n + 2]))
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    // Add a three-symbol sector for every state, LMS on at step shift 0. The sent path passes
+    // the state at symbol 1, and the update of its survivor at symbol 2 is the only one with a
+    // nonzero error, one LSB on each reader. The seed parks every tap one step short of a carry
+    // out of bit 4, so that the step carries into the upper bits. One tap per reader takes a
+    // value next to a limit, and over the 16 sectors each reader gets every value of both lists.
+    task automatic add_carry_sectors(int first_index);
+        int          high [2][8];
+        int          middle [2][6];
+        int          low [2][4];
+        int          s;
+        int          set [2][6];
+        int          symbol [$];
+        int          error [2];
+        int          b;
+        int          high_tap;
+        int          direction;
+        int          step;
+        logic [31:0] seed [4];
+
+        // Values for a rising step, then for a falling one
+        high = '{'{511, 479, 383, 255, -449, -481, -257, 447}, '{-480, -448, -384, -512, -256, 448, 480, 256}};
+        middle = '{'{63, 95, 127, -65, -97, -129}, '{64, 96, 128, -64, -96, -128}};
+        low = '{'{-1, 31, -33, 63}, '{0, 32, -32, 64}};
+
+        for (int state = 0; state < 16; state++) begin
+            s = new_sector(first_index + state, 32'h00000001, 3);
+
+            // Pass the state at symbol 1
+            symbol = '{random_range(0, 3), random_range(0, 3), state % 4, state / 4, random_range(0, 3)};
+            b = 16 * symbol[2] + 4 * symbol[1] + symbol[0];
+
+            // Pick the error sign that moves the tap near the limit as chosen, then park the
+            // other taps against the way that the same error moves them
+            high_tap = state % 3;
+            for (int reader = 0; reader < 2; reader++) begin
+                direction = (state + reader) % 2;
+                error[reader] = (direction == 0 ? 1 : -1) * tap_sign(b, reader, high_tap);
+                for (int tap = 0; tap < taps; tap++) begin
+                    step = tap_sign(b, reader, tap) * error[reader];
+                    direction = step > 0 ? 0 : 1;
+                    if (tap == high_tap)
+                        set[reader][tap] = high[direction][(state / 2) % 8];
+                    else if (tap < 3)
+                        set[reader][tap] = middle[direction][(state + tap + 3 * reader) % 6];
+                    else
+                        set[reader][tap] = low[direction][(state + tap + reader) % 4];
+                end
+            end
+
+            write_seed(sectors[s].index, set, seed);
+            noiseless_samples(s, set, symbol, error);
+            model_expect(s, seed);
+            if (!sent_symbols_decided(s, symbol))
+                $display("%s: carry sector %0d does not decide the symbols sent", test_name, s);
+        end
+        $display("%s: added %0d sectors that carry every state's taps near the limits", test_name, 16);
+    endtask
+
+    // Add a three-symbol sector for every final state and track, LMS off, on a noiseless channel
+    // in which that track's lag-0 main tap is 1 LSB and no intertrack tap sees it at lag 0. The
+    // state that differs from the sent one in that track's last bit then ends one above the sent
+    // state, and every other state ends far above.
+    task automatic add_tie_sectors(int first_index);
+        int          s;
+        int          set [2][6];
+        int          symbol [$];
+        int          error [2];
+        logic [31:0] seed [4];
+
+        error = '{0, 0};
+        for (int final_state = 0; final_state < 16; final_state++) begin
+            for (int track = 0; track < 2; track++) begin
+                s = new_sector(first_index + 2 * final_state + track, 32'($urandom) & 32'h00000070, 3);
+                for (int reader = 0; reader < 2; reader++) begin
+                    set[reader][0] = (reader == track) ? 1 : 48;
+                    set[reader][1] = -48;
+                    set[reader][2] = 32;
+                    for (int tap = 3; tap < taps; tap++)
+                        set[reader][tap] = (tap == 3 && reader != track) ? 0 : 16;
+                end
+                symbol = '{random_range(0, 3), random_range(0, 3), random_range(0, 3), final_state % 4,
+                           final_state / 4};
+                write_seed(sectors[s].index, set, seed);
+                noiseless_samples(s, set, symbol, error);
+                model_expect(s, seed);
+                if (model_best != final_state || model_metric[final_state ^ (4 << track)] != model_metric[final_state] + 1)
+                    $display("%s: tie sector %0d ends in state %0d", test_name, s, model_best);
+            end
+        end
+        $display("%s: added %0d sectors that end one LSB ahead of another state", test_name, 32);
     endtask
 
     // Add a sector with LMS off on a noiseless channel of one lag-0 tap per reader, at 30 samples.
@@ -1944,6 +2336,7 @@ module lakebed_det_tb;
             "half":       watchdog_ns = 40000.0;
             "gaps":       watchdog_ns = 60000.0;
             "reset_port": watchdog_ns = 100000.0;
+            "sector_ends": watchdog_ns = 80000.0;
             default:      watchdog_ns = 30000.0;
         endcase
         $display("%s: seed %0d, clk period %0.4f ns, minimum reset %0.3f ns", test_name, seed, period_ns, reset_ns);
