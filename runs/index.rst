@@ -242,3 +242,13 @@ OpenROAD, with the utilization of the core in parentheses.
      - none reported
      - 0
      - 11,329 (57%)
+   * - ``make signoff`` on a clean checkout of ``f881822`` with an empty
+       build folder, on a newly set-up machine
+     - Sign-off from an empty build folder at f881822
+     - sign-off, SIGNOFF PASS, 28 checks passed
+     - +7.3
+     - 0.0
+     - +11.3
+     - none reported
+     - 0
+     - 11,329 (57%)
