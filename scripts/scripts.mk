@@ -80,7 +80,8 @@ $(POWER_DIR)/%.window.vcd: $(POWER_DIR)/obj/sim scripts/vcd_window.py
 	$(POWER_DIR)/obj/sim +verilator+quiet +test=$* +dump=$(POWER_DIR)/$*.vcd > $(POWER_DIR)/$*.log 2>&1
 	@grep -q "^BENCH PASS" $(POWER_DIR)/$*.log && ! grep -q "BENCH FAIL" $(POWER_DIR)/$*.log || \
 	  { tail -3 $(POWER_DIR)/$*.log; echo "power_ratio: FAIL, test=$* does not pass on the netlist"; exit 1; }
-	$(PYTHON) scripts/vcd_window.py --log $(POWER_DIR)/$*.log --vcd $(POWER_DIR)/$*.vcd --out $@
+	$(PYTHON) scripts/vcd_window.py --log $(POWER_DIR)/$*.log --vcd $(POWER_DIR)/$*.vcd --out $@ \
+		--scope power_bench.bench.dut
 	rm $(POWER_DIR)/$*.vcd
 
 POWER_WINDOWS = $(POWER_DIR)/workload.window.vcd $(POWER_DIR)/half.window.vcd $(POWER_DIR)/idle.window.vcd
