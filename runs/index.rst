@@ -252,3 +252,26 @@ OpenROAD, with the utilization of the core in parentheses.
      - none reported
      - 0
      - 11,329 (57%)
+   * - ``make signoff`` on a clean checkout of ``16436bb``, stages kept from
+       the ``f881822`` build
+     - Sign-off from an empty build folder at f881822, section Again with
+       the bench of b0af74c
+     - sign-off, SIGNOFF PASS, 28 checks passed; the power ratio script
+       failed on the new bench's dump
+     - +7.3
+     - 0.0
+     - +11.3
+     - none reported
+     - 0
+     - 11,329 (57%)
+   * - ``make signoff`` on a clean checkout of ``aedd98a``, stages kept from
+       the ``f881822`` build
+     - Sign-off from an empty build folder at f881822, section Again with
+       the bench of b0af74c
+     - sign-off, SIGNOFF PASS, 28 checks passed, every script passed
+     - +7.3
+     - 0.0
+     - +11.3
+     - none reported
+     - 0
+     - 11,329 (57%)

@@ -10,7 +10,7 @@ lakebed_det,exceptions,14
 lakebed_det,hold_slack_ns,0.011344
 lakebed_det,max_delays_ns,1.0666
 lakebed_det,period_ns,1.0666
-lakebed_det,power_mw,54.7123
+lakebed_det,power_mw,54.7125
 lakebed_det,setup_slack_ns,0.007325
 lakebed_det,synth_cells,65955
 lakebed_det,timed_endpoints,20564

@@ -74,3 +74,41 @@ tool.
      - 54.5%
    * - default and seeds 1 to 6
      - 65.6%
+
+Again with the bench of b0af74c
+-------------------------------
+
+The bench then gained the checks of the run record Other draws of the
+mutant check, so ``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 12"``
+ran again on the same build folder, first on a clean checkout of
+``16436bb``. The content stamps kept every stage and the sign-off ended
+SIGNOFF PASS with 28 checks, but the power ratio script failed before
+judging:
+
+.. code-block:: none
+
+   [WARNING STA-0809] build/scripts/power_ratio/workload.window.vcd line 217, Unknown variable type event.
+   Error: power_ratio.tcl, 109 stoll
+
+Verilator writes the testbench's own variables into the dump with the
+design's, whatever scope ``$dumpvars`` names, and OpenSTA's ``read_vcd``
+stopped on the workload dump of the new bench. Which variable stopped it was
+not found. Cut to the design's scope by hand, the same three dumps read
+cleanly and gave the recorded figures, so commit ``aedd98a`` makes the window
+cut keep only the scope ``power_bench.bench.dut`` (140,507 signals) and fail
+when that scope declares none.
+
+On a clean checkout of ``aedd98a`` with the same build folder, the run
+started at 04:03 and ended with status 0 at 04:25 UTC:
+
+.. code-block:: none
+
+   PASS  bench        14 of 14 items passed, 101 s
+   PASS  coverage     3 of 3 items passed, 179 s
+   PASS  mutants      2 of 2 items passed, 583 s
+   SIGNOFF PASS lakebed_det: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   power_ratio: PASS, idle 5.4% (limit 12.0%), half load 55.1% (limit 60.0%) of 29.567 mW at full load, TT, extracted parasitics
+
+Every other script and every negative run passed as before. Of the 16
+recorded figures only the power changed, from 54.7123 to 54.7125 mW,
+because reads in the bench now carry random write data.
