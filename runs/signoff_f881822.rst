@@ -112,3 +112,18 @@ started at 04:03 and ended with status 0 at 04:25 UTC:
 Every other script and every negative run passed as before. Of the 16
 recorded figures only the power changed, from 54.7123 to 54.7125 mW,
 because reads in the bench now carry random write data.
+
+Release run and CI
+------------------
+
+On the same build, ``signoff run signoff/lakebed_det.toml --release -j 7``
+from a clean checkout of ``2a8e315``, whose ``runs/signoff.csv`` holds the
+figures above, started at 04:27 and ended in about 15 minutes:
+
+.. code-block:: none
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS lakebed_det: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI (``.ci/run`` with an empty ``HOME``) passed on a clean checkout of
+``2a8e315`` in 1,120 s, run beside the release run.
