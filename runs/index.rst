@@ -275,3 +275,12 @@ OpenROAD, with the utilization of the core in parentheses.
      - none reported
      - 0
      - 11,329 (57%)
+   * - DRC only, seeds 7 to 30, on the GDS of the ``f881822`` build
+     - Other draws of the DRC check
+     - sign-off's DRC check, 24 draws passed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0 judged markers, 191 of 228 windows over 31 draws
+     - 11,329 (57%)
