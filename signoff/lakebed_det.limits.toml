@@ -93,3 +93,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 1.0
+
+# Frozen outline: die 181.170 x 118.800 um, set at RTL freeze from 53% starting utilization at about 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 21523.0
