@@ -284,3 +284,13 @@ OpenROAD, with the utilization of the core in parentheses.
      - not run
      - 0 judged markers, 191 of 228 windows over 31 draws
      - 11,329 (57%)
+   * - Whole sign-off with the frozen outline goal, on the ``f881822``
+       build
+     - Sign-off with the frozen outline goal
+     - sign-off, SIGNOFF PASS, 28 checks passed
+     - +7.3
+     - 0.0
+     - +11.3
+     - none reported
+     - 0
+     - 11,329 (57%)
