@@ -14,6 +14,7 @@ PYTHON ?= /usr/bin/python3
 .PHONY: scripts scripts-negative vt_share vt_share-negative power_ratio power_ratio-negative
 .PHONY: clock_slew clock_slew-negative scan_shift scan_shift-negative scripts-force
 .PHONY: power_sources power_sources-negative bus_slew bus_slew-negative
+.PHONY: cell_breakdown cell_breakdown-negative
 
 scripts: power_sources vt_share power_ratio clock_slew scan_shift bus_slew
 scripts-negative: power_sources-negative vt_share-negative power_ratio-negative clock_slew-negative \
@@ -200,4 +201,31 @@ bus_slew-negative:
 	else \
 	  tail -1 $(BUS_SLEW_DIR)/negative.log; \
 	  echo "bus_slew-negative: FAIL, the script stopped before reading the crossing nets"; exit 1; \
+	fi
+
+# Cells, flops and area by unit and class
+# Not part of sign-off or CI. It reads the synthesized netlist, the final
+# database and the stage databases beside it.
+BREAKDOWN_DIR = build/scripts/cell_breakdown
+BREAKDOWN_NETLIST ?= build/flow/1_synth.v
+BREAKDOWN_RUN = BREAKDOWN_ODB=$(SCRIPTS_ODB) FLOW_HOME=$(FLOW_HOME) $(SCRIPTS_RUN) scripts/cell_breakdown.tcl
+
+cell_breakdown:
+	mkdir -p $(BREAKDOWN_DIR)
+	BREAKDOWN_NETLIST=$(BREAKDOWN_NETLIST) BREAKDOWN_OUT=$(BREAKDOWN_DIR) $(BREAKDOWN_RUN) 2>&1 \
+	  | grep -v "^\[INFO ODB" | tee $(BREAKDOWN_DIR)/cell_breakdown.log
+	@grep -q "^cell_breakdown: PASS" $(BREAKDOWN_DIR)/cell_breakdown.log
+
+# A copy of the netlist with one register moved out of every unit must fail.
+cell_breakdown-negative:
+	mkdir -p $(BREAKDOWN_DIR)/negative
+	sed 's/\\u_acs\.best_valid\$$_/\\u_spare.best_valid$$_/' $(BREAKDOWN_NETLIST) > $(BREAKDOWN_DIR)/negative/1_synth.v
+	@if BREAKDOWN_NETLIST=$(BREAKDOWN_DIR)/negative/1_synth.v BREAKDOWN_OUT=$(BREAKDOWN_DIR)/negative \
+	    $(BREAKDOWN_RUN) > $(BREAKDOWN_DIR)/negative/cell_breakdown.log 2>&1; then \
+	  echo "cell_breakdown-negative: FAIL, the breakdown accepted a register of no unit"; exit 1; \
+	elif grep "^cell_breakdown: FAIL, cannot classify u_spare" $(BREAKDOWN_DIR)/negative/cell_breakdown.log; then \
+	  echo "cell_breakdown-negative: PASS, the breakdown rejected a register of no unit"; \
+	else \
+	  tail -1 $(BREAKDOWN_DIR)/negative/cell_breakdown.log; \
+	  echo "cell_breakdown-negative: FAIL, the breakdown stopped before classifying the cells"; exit 1; \
 	fi
