@@ -284,3 +284,12 @@ OpenROAD, with the utilization of the core in parentheses.
      - not run
      - 0 judged markers, 191 of 228 windows over 31 draws
      - 11,329 (57%)
+   * - Cell breakdown of the signed-off build, by unit and class
+     - Cell breakdown at TAPS 4
+     - no stage run, synthesized netlist and ECO database read
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 10,599 at synthesis, 11,329 (57%) final, 8,436.7 of it in placed cells

@@ -1,0 +1,481 @@
+Cell breakdown at TAPS 4
+========================
+
+The signed-off block places 67,750 standard cells against the requirements'
+early estimate of about 50,000. This record splits that figure, and the
+65,955 cells of synthesis, by unit and by the class of cell that the flow
+added, and compares each unit's flops with what its function needs.
+
+The figures come from ``make cell_breakdown`` (``scripts/cell_breakdown.tcl``)
+at commit ``1ac9ee0``, run on the signed-off build, whose ``1_synth.v`` and
+``7_eco.odb`` are the files that sign-off's report lists as its inputs. The
+script reads the synthesized netlist, the final database and the stage
+databases between them, and writes its tables to
+``build/scripts/cell_breakdown``. It took about a minute.
+
+Counting
+--------
+
+Sign-off's placement check gives ``placed_cells`` 67,750 and
+``cell_area_um2`` 8,436.73. The script gets both exactly when it counts every
+instance of the final database other than the six macros, the 2,850 tap and
+row-end cells (``TAPCELL_ASAP7_75t_R``, named ``TAP_*`` and
+``PHY_EDGE_ROW_*``) and the 292,196 fillers (``FILLER*``, 8,159 um2). Taps and
+fillers are therefore not in the placed figure. The synthesis figure is the
+65,955 standard cells of ``1_synth.v``, also without the macros (2,809.0 um2).
+
+Attribution rule
+----------------
+
+Flops, clock gates and macros keep their RTL names (``u_bmu.branch_metric[366]``),
+so their unit is exact. A combinational cell takes the unit of the flops,
+clock gates, macros and output ports in its fan-out, traced through
+combinational cells up to the next register. Data pins count, clock pins
+do not, and a cell whose fan-out reaches only scan pins (``SI``, ``SE``,
+``scan_out``) is counted as scan. A cell whose fan-out reaches two or more
+units takes the unit of the flops in its fan-in when they all belong to one
+unit, which gives broadcast control (``load``, ``rst``) to the unit that
+drives it. What is left is shared.
+
+.. list-table:: Cells by rule
+   :header-rows: 1
+
+   * - Rule
+     - Synthesis
+     - Final
+   * - Name (flops, clock gates, ties, clock tree)
+     - 4,899
+     - 5,584
+   * - Fan-out in one unit
+     - 59,481
+     - 60,253
+   * - Fan-in in one unit
+     - 1,509 (2.3%)
+     - 1,224 (1.8%)
+   * - Shared
+     - 58 (0.09%)
+     - 30 (0.04%)
+   * - Scan only
+     - 8
+     - 659
+
+The rule places the save multiplexer (the best state's 80-bit set, written
+in ``det_coef``) in ``det_seed``, which its fan-out reaches. The reset
+inverter and the reset synchronizer go to the top level (``lakebed_det``).
+
+Cells by unit
+-------------
+
+.. list-table:: Standard cells by unit (macros aside)
+   :header-rows: 1
+
+   * - Unit
+     - Cells, synthesis
+     - Flops
+     - Area (um2), synthesis
+     - Cells, final
+     - Area (um2), final
+   * - ``det_input``
+     - 230
+     - 65
+     - 33.9
+     - 300
+     - 45.5
+   * - ``det_bmu``
+     - 23,839
+     - 1,280
+     - 2,879.9
+     - 24,093
+     - 3,000.0
+   * - ``det_acs``
+     - 7,131
+     - 478
+     - 931.5
+     - 7,271
+     - 985.2
+   * - ``det_coef``
+     - 28,007
+     - 2,240
+     - 3,187.2
+     - 27,217
+     - 3,307.8
+   * - ``det_traceback``
+     - 2,744
+     - 351
+     - 316.2
+     - 2,799
+     - 350.0
+   * - ``det_seed``
+     - 2,772
+     - 38
+     - 261.1
+     - 2,730
+     - 265.6
+   * - ``det_regs``
+     - 364
+     - 51
+     - 42.9
+     - 335
+     - 44.5
+   * - ``det_reg_port``
+     - 212
+     - 86
+     - 34.3
+     - 340
+     - 51.6
+   * - ``det_passthru``
+     - 576
+     - 288
+     - 96.6
+     - 1,273
+     - 186.9
+   * - ``lakebed_det`` (reset synchronizer and glue)
+     - 13
+     - 2
+     - 1.3
+     - 17
+     - 2.0
+   * - Scan only
+     - 8
+     - 0
+     - 0.6
+     - 659
+     - 69.8
+   * - Tie
+     - 1
+     - 0
+     - 0.0
+     - 0
+     - 0.0
+   * - Shared
+     - 58
+     - 0
+     - 4.4
+     - 30
+     - 3.3
+   * - Clock tree
+     - 0
+     - 0
+     - 0.0
+     - 686
+     - 124.6
+   * - Total
+     - 65,955
+     - 4,879
+     - 7,790.0
+     - 67,750
+     - 8,436.7
+
+Flop counts do not change from synthesis to the final database. The final
+area of each unit includes its scan flops and the port, repair and hold
+buffers in its fan-out. The 19 clock gates are counted in their units.
+
+Cells by class
+--------------
+
+.. list-table:: Standard cells by class
+   :header-rows: 1
+
+   * - Class
+     - Cells, synthesis
+     - Area (um2), synthesis
+     - Cells, final
+     - Area (um2), final
+   * - Flops (``DFFHQNx1``, then ``SDFH``)
+     - 4,879
+     - 1,422.7
+     - 4,879
+     - 1,780.7
+   * - Clock gates (``ICGx1``)
+     - 19
+     - 5.0
+     - 19
+     - 5.0
+   * - Logic (``_N_``, inverters aside)
+     - 50,992
+     - 5,774.7
+     - 50,993
+     - 5,775.9
+   * - Inverters (``_N_``)
+     - 5,193
+     - 228.5
+     - 5,192
+     - 235.3
+   * - Synthesis buffers (``_N_``, ``BUF*``)
+     - 4,863
+     - 358.6
+     - 0
+     - 0.0
+   * - Ties (``TIE*``)
+     - 1
+     - 0.0
+     - 0
+     - 0.0
+   * - Port buffers (``input*``, ``output*``)
+     - 0
+     - 0.0
+     - 397
+     - 28.9
+   * - Repair buffers (``place*``, ``wire*``, ``rebuffer*``, ``split*``,
+       ``load_slew*``, ``eco_split_*``)
+     - 0
+     - 0.0
+     - 4,257
+     - 349.0
+   * - Repair clones (``clone*``)
+     - 0
+     - 0.0
+     - 2
+     - 0.2
+   * - Hold buffers (``hold*``)
+     - 0
+     - 0.0
+     - 665
+     - 67.3
+   * - Clock tree (``clkbuf_*``, ``clkload*``, ``delaybuf_*``)
+     - 0
+     - 0.0
+     - 686
+     - 124.6
+   * - Scan: hold buffers on shift paths only
+     - 0
+     - 0.0
+     - 480
+     - 49.0
+   * - Scan: repair buffers on ``scan_en`` and shift nets only
+     - 0
+     - 0.0
+     - 162
+     - 19.4
+   * - Scan: ``scan_in_buffer_*``, ``eco_scan_in_*``, the ``scan_en``
+       port buffer and the 8 ``scan_out`` buffers
+     - 8
+     - 0.6
+     - 18
+     - 1.5
+   * - Total placed
+     - 65,955
+     - 7,790.0
+     - 67,750
+     - 8,436.7
+   * - Taps and row ends (not placed cells)
+     - 0
+     - 0.0
+     - 2,850
+     - 83.1
+   * - Fillers (not placed cells)
+     - 0
+     - 0.0
+     - 292,196
+     - 8,159.1
+
+The scan flops take 355.7 um2 more than ``DFFHQN`` flops of the same drive
+and Vt would, which is almost all of the flops' growth of 358.0 um2. With
+the 660 cells added for scan (69.9 um2) scan costs 425.6 um2, 5.0% of the
+final cell area. No decap is placed, and no tie cell is left.
+
+Growth from synthesis
+---------------------
+
+The final database holds 1,795 cells and 646.7 um2 more than the netlist.
+The stage databases show where they came from.
+
+.. list-table:: Placed cells by stage (taps, fillers and macros aside)
+   :header-rows: 1
+
+   * - Database
+     - Cells
+     - Area (um2)
+     - Change
+   * - ``1_synth.v``
+     - 65,955
+     - 7,790.0
+     -
+   * - ``2_scan.odb``
+     - 70,841
+     - 8,361.5
+     - scan flops, and one tie for each scan input (4,887 ties)
+   * - ``3_place.odb``
+     - 70,735
+     - 8,394.1
+     - 398 port buffers, and the placer's repair swaps the 4,863 synthesis
+       buffers for 4,359 of its own
+   * - ``3_chains.odb``
+     - 65,874
+     - 8,182.7
+     - the ties go, 8 scan input buffers and 18 repair buffers come
+   * - ``4_cts.odb``
+     - 67,491
+     - 8,402.2
+     - 686 clock tree cells, 909 hold buffers, 22 repair buffers
+   * - ``5_route.odb``
+     - 67,585
+     - 8,412.3
+     - 74 hold buffers, 18 repair buffers, 2 clones
+   * - ``7_eco.odb``
+     - 67,750
+     - 8,436.7
+     - 162 hold buffers, 2 split buffers, 1 scan buffer
+
+The clock tree (686 cells) and the hold buffers (1,145 cells, 480 of them on
+shift paths) make up the growth. The repair and port buffers (4,817, of which
+163 serve scan alone) nearly replace the synthesis buffers (4,863), which
+timing-driven placement
+removed (``Removed Buffers 5105`` and ``Inserted Buffers 5389`` in its
+first repair in ``3_place.log``).
+
+Flops against function
+----------------------
+
+The counts that the function needs are taken from the specification's
+formats at ``TAPS`` = 4.
+
+.. list-table:: Flops by unit
+   :header-rows: 1
+
+   * - Unit
+     - Needed
+     - Found
+     - Difference
+   * - ``det_coef``
+     - sets 16 x 2 readers x 4 taps x 10 = 1,280, history 16 x 2 symbols x 2 = 64,
+       errors q1 and q2 16 x 2 x 2 x 5 = 320, partial sums 16 x 2 x 11 = 352,
+       2,016 in all
+     - 2,240
+     - +192: q2 is held as its two shifted LMS steps (``older_raise`` 5 bits
+       and ``older_lower`` 6 bits a reader), a timing choice that the
+       placement record explains. +32: a redundant sign bit of each partial
+       sum (below).
+   * - ``det_bmu``
+     - metrics 64 x 10 = 640, errors 64 x 2 x 5 = 640
+     - 1,280
+     - none
+   * - ``det_acs``
+     - path metrics 16 x 12 = 192, decisions 32 and their copy 32, survivor
+       errors 16 x 2 x 5 = 160, best-state search 4 x 12 + 4 x 2 + 4 + 2 = 62
+     - 478
+     - none
+   * - ``det_traceback``
+     - reorder buffer 2 x 64 x 2 = 256, and pointers, counters and outputs
+     - 351
+     - 95 control flops, not derived one by one
+   * - ``det_passthru``
+     - 2 x 144 = 288
+     - 288
+     - none
+   * - ``det_input``, ``det_regs``, ``det_reg_port``, ``det_seed``,
+       ``lakebed_det``
+     - registers and counters of the specification's sector sequence,
+       register map and handshake
+     - 65, 51, 86, 38, 2
+     - every register has a role in the specification
+
+The script found no cell without a path of data pins to an output port or a
+macro, and no flop with a constant or undriven ``D``, in either netlist. Two
+groups of flops share a ``D`` net in synthesis. The 32 decision copies
+(``u_acs.decision_copy``) are the duplicate that the specification asks for
+to keep the coefficient unit's fanout off the ACS loop. The two first stages
+that synchronize ``reg_rst_n`` in the ``reg_clk`` and ``clk`` domains are
+also required.
+
+Redundant partial-sum bit
+-------------------------
+
+A partial sum is the sum of the lag-1 and lag-2 main taps with fixed signs.
+At ``TAPS`` = 4 both terms lie in -512 to 511, so the sum lies in -1024 to
+1022 and fits 11 bits, but ``det_coef`` registers all 13 bits of the
+expected-sample format. Synthesis merged one of bits 11 and 12 of each sum
+and kept the other, so the netlist holds 12 bits for each of the 32 sums
+(bit positions 0 to 10 in all 32, bit 11 or 12 in 16 each). Bit 11 or 12 is
+always equal to bit 10 and serves no function at this setting. This costs 32
+flops (about 12 um2 of ``SDFHx1`` and their clock load) and the BMU logic that
+reads the bit. The bits are needed at ``TAPS`` = 6. The RTL is not changed
+here.
+
+Hierarchical cross-check
+------------------------
+
+Yosys was run on ``1_1_yosys_canonicalize.rtlil`` of the signed-off build
+with the hierarchy kept, with the flow's mapping steps (``synth -run :fine``
+and ``-run fine:`` without ``-flatten``, ``dfflibmap``, ``abc`` with the
+flow's speed script, libraries, don't-use list and ``-D 1066.6``, ``hilomap``,
+``insbuf``) and ``stat`` with the same libraries, in ``build/breakdown/hier``
+(171 s). It gives 74,692 cells, 13% more than the flat netlist, because no
+logic is merged across module ports and ``insbuf`` puts 5,636 buffers on
+module outputs.
+
+.. list-table:: Cells by unit, flat rule against kept hierarchy
+   :header-rows: 1
+
+   * - Unit
+     - Flat netlist, rule
+     - Hierarchy
+     - Flops, hierarchy
+   * - ``det_input``
+     - 230
+     - 259
+     - 65
+   * - ``det_bmu``
+     - 23,839
+     - 26,881
+     - 1,280
+   * - ``det_acs``
+     - 7,131
+     - 10,811
+     - 478
+   * - ``det_coef``
+     - 28,007
+     - 32,082
+     - 2,224
+   * - ``det_traceback``
+     - 2,744
+     - 2,796
+     - 351
+   * - ``det_seed``
+     - 2,772
+     - 758
+     - 38
+   * - ``det_regs``
+     - 364
+     - 286
+     - 51
+   * - ``det_reg_port``
+     - 212
+     - 229
+     - 86
+   * - ``det_passthru``
+     - 576
+     - 576
+     - 288
+   * - Top level and shared
+     - 80
+     - 14
+     - 2
+
+``det_coef`` and ``det_seed`` together differ by 7% (30,779 against 32,840),
+which is the save multiplexer that the rule moves. ``det_bmu`` differs by 13%
+and ``det_acs`` by 52%. The ACS gap was not explained in this run. The flop
+counts agree but for ``det_coef``, where the hierarchical run merged 16 more
+flops than the flat one.
+
+Other findings
+--------------
+
+The ECO's hold buffer for the scan input of chain 0 is inserted on the ``SI``
+net of ``u_reg_port.request_wdata[0]``, found by name. In the signed-off
+build that net is the ``QN`` net of ``u_reg_port.request_address[9]``, the
+head of chain 0, which also drives its functional load (``place13603``). The
+buffer therefore sits on a shift path between two flops and in front of the
+functional load, not after ``scan_in[0]`` as the ECO comment says. Sign-off
+passes with it, and the rule counts it in ``det_reg_port``.
+
+Not checked
+-----------
+
+- Flops that hold a constant through their own feedback, and logic that is
+  redundant inside a cone, were not searched for. The checks are structural.
+- The 95 control flops of ``det_traceback`` and the registers of the small
+  units were compared with the specification by name, not bit by bit.
+- The ACS difference between the flat and hierarchical runs, and the 16
+  flops that only the hierarchical run merged, were not traced.
+- The hierarchical run is not part of the make target.
