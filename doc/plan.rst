@@ -454,6 +454,91 @@ synthesis at ``TAPS`` = 4 at 53% utilization of cell and macro area
      - 114.480
      - 19,998.5
 
+The placed size follows from the cell breakdown record in ``runs/`` (``make
+cell_breakdown`` on the signed-off build). Sign-off counts 67,750 placed
+cells of 8,436.7 um2, without the 2,850 tap cells, the fillers and the
+macros (2,809.0 um2).
+
+.. list-table:: Cells by unit, macros aside
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Cells at synthesis
+     - Cells placed
+     - Area placed (um2)
+   * - ``det_coef``
+     - 2,240
+     - 28,007
+     - 27,217
+     - 3,307.8
+   * - ``det_bmu``
+     - 1,280
+     - 23,839
+     - 24,093
+     - 3,000.0
+   * - ``det_acs``
+     - 478
+     - 7,131
+     - 7,271
+     - 985.2
+   * - ``det_traceback``
+     - 351
+     - 2,744
+     - 2,799
+     - 350.0
+   * - ``det_seed``
+     - 38
+     - 2,772
+     - 2,730
+     - 265.6
+   * - ``det_passthru``
+     - 288
+     - 576
+     - 1,273
+     - 186.9
+   * - ``det_input``, ``det_regs``, ``det_reg_port`` and the top level
+     - 204
+     - 819
+     - 992
+     - 143.6
+   * - Scan alone, shared cells and ties
+     - 0
+     - 67
+     - 689
+     - 73.1
+   * - Clock tree
+     - 0
+     - 0
+     - 686
+     - 124.6
+   * - Total
+     - 4,879
+     - 65,955
+     - 67,750
+     - 8,436.7
+
+A cell outside the registers counts for the unit of the registers that it
+drives, or for the unit that drives it where it drives several. The
+requirements' early figure of about 50,000 cells lies below the three loop
+units alone. Because every state keeps its own set, the coefficient unit
+holds and updates 16 sets of 80 bits (1,280 flops) with their LMS steps and
+partial sums, and the BMU forms 128 separate errors and squares, one for each
+branch and reader. These two units hold 51,846 of the 65,955 synthesized
+cells, and 58,977 with the ACS. From synthesis to the final database the
+block gains 1,795 cells and 646.7 um2:
+
+- The scan flops take 355.7 um2 more than plain flops, and 659 cells of
+  69.8 um2 serve scan alone, 480 of them hold buffers on shift paths.
+- The clock tree adds 686 cells (124.6 um2) and hold repair 665 buffers on
+  functional paths (67.3 um2).
+- The port and repair buffers of placement and the later stages (4,817)
+  take the place of the 4,863 buffers of synthesis.
+
+The core's 53% at the first synthesis is 57% in the final database, taps
+included. Every flop has a use in this specification but for 32 at ``TAPS``
+= 4, where each partial sum keeps one sign bit more than its 11 bits need.
+
 The RTL is frozen at commit ``ff9ee1d``. From then on every RTL change needs a
 reason from a report, a review finding or a failing test, recorded in
 ``runs/``.
