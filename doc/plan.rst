@@ -536,8 +536,9 @@ block gains 1,795 cells and 646.7 um2:
   take the place of the 4,863 buffers of synthesis.
 
 The core's 53% at the first synthesis is 57% in the final database, taps
-included. Every flop has a use in this specification but for 32 at ``TAPS``
-= 4, where each partial sum keeps one sign bit more than its 11 bits need.
+included. Every flop has a use in this specification. The coefficient unit
+holds 192 flops above the function's 2,048, because the older error of each
+state is kept as its two shifted LMS steps to shorten the coefficient stage.
 
 The RTL is frozen at commit ``ff9ee1d``. From then on every RTL change needs a
 reason from a report, a review finding or a failing test, recorded in

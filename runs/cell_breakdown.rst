@@ -339,13 +339,12 @@ formats at ``TAPS`` = 4.
      - Difference
    * - ``det_coef``
      - sets 16 x 2 readers x 4 taps x 10 = 1,280, history 16 x 2 symbols x 2 = 64,
-       errors q1 and q2 16 x 2 x 2 x 5 = 320, partial sums 16 x 2 x 11 = 352,
-       2,016 in all
+       errors q1 and q2 16 x 2 x 2 x 5 = 320, partial sums 16 x 2 x 12 = 384
+       (below), 2,048 in all
      - 2,240
      - +192: q2 is held as its two shifted LMS steps (``older_raise`` 5 bits
        and ``older_lower`` 6 bits a reader), a timing choice that the
-       placement record explains. +32: a redundant sign bit of each partial
-       sum (below).
+       placement record explains
    * - ``det_bmu``
      - metrics 64 x 10 = 640, errors 64 x 2 x 5 = 640
      - 1,280
@@ -370,27 +369,28 @@ formats at ``TAPS`` = 4.
      - 65, 51, 86, 38, 2
      - every register has a role in the specification
 
-The script found no cell without a path of data pins to an output port or a
-macro, and no flop with a constant or undriven ``D``, in either netlist. Two
+No logic without function was found. The script found no cell without a
+path of data pins to an output port or a macro, and no flop with a constant or
+undriven ``D``, in either netlist. Two
 groups of flops share a ``D`` net in synthesis. The 32 decision copies
 (``u_acs.decision_copy``) are the duplicate that the specification asks for
 to keep the coefficient unit's fanout off the ACS loop. The two first stages
 that synchronize ``reg_rst_n`` in the ``reg_clk`` and ``clk`` domains are
 also required.
 
-Redundant partial-sum bit
--------------------------
+Partial sums
+------------
 
-A partial sum is the sum of the lag-1 and lag-2 main taps with fixed signs.
-At ``TAPS`` = 4 both terms lie in -512 to 511, so the sum lies in -1024 to
-1022 and fits 11 bits, but ``det_coef`` registers all 13 bits of the
-expected-sample format. Synthesis merged one of bits 11 and 12 of each sum
-and kept the other, so the netlist holds 12 bits for each of the 32 sums
-(bit positions 0 to 10 in all 32, bit 11 or 12 in 16 each). Bit 11 or 12 is
-always equal to bit 10 and serves no function at this setting. This costs 32
-flops (about 12 um2 of ``SDFHx1`` and their clock load) and the BMU logic that
-reads the bit. The bits are needed at ``TAPS`` = 6. The RTL is not changed
-here.
+A partial sum is the sum of the lag-1 and lag-2 main taps with fixed signs,
+registered in the 13 bits of the expected-sample format. At ``TAPS`` = 4 both
+terms lie in -512 to 511, so a sum lies in -1023 to 1024 and needs 12 bits.
+The value 1024 occurs when both taps are -512 and both are subtracted (state
+0). Bit 12 is then always equal to bit 11. Yosys ``sat`` on ``det_coef`` at
+``TAPS`` = 4, with the clock gate removed and two steps from any state, proved
+this for all 32 sums, and found a counterexample for bit 11 against bit 10.
+Synthesis merged the two equal flops, so the netlist holds exactly 12 bits of
+each sum (bits 0 to 10 of all 32 sums, and bit 11 or 12 of 16 each). The
+13th bit of the format costs no flop at this setting.
 
 Hierarchical cross-check
 ------------------------
@@ -473,7 +473,8 @@ Not checked
 -----------
 
 - Flops that hold a constant through their own feedback, and logic that is
-  redundant inside a cone, were not searched for. The checks are structural.
+  redundant inside a cone, were not searched for. The checks are structural,
+  apart from the proof on the partial sums.
 - The 95 control flops of ``det_traceback`` and the registers of the small
   units were compared with the specification by name, not bit by bit.
 - The ACS difference between the flat and hierarchical runs, and the 16
