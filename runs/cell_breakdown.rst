@@ -169,6 +169,9 @@ Cells by unit
 Flop counts do not change from synthesis to the final database. The final
 area of each unit includes its scan flops and the port, repair and hold
 buffers in its fan-out. The 19 clock gates are counted in their units.
+``det_passthru`` grows most for its size. It gains 288 port buffers, 121
+repair buffers and 288 hold buffers (``HB4xp67``), two on each path from
+``rdb_in`` to stage one.
 
 Cells by class
 --------------
@@ -395,14 +398,21 @@ each sum (bits 0 to 10 of all 32 sums, and bit 11 or 12 of 16 each). The
 Hierarchical cross-check
 ------------------------
 
-Yosys was run on ``1_1_yosys_canonicalize.rtlil`` of the signed-off build
-with the hierarchy kept, with the flow's mapping steps (``synth -run :fine``
-and ``-run fine:`` without ``-flatten``, ``dfflibmap``, ``abc`` with the
-flow's speed script, libraries, don't-use list and ``-D 1066.6``, ``hilomap``,
-``insbuf``) and ``stat`` with the same libraries, in ``build/breakdown/hier``
-(171 s). It gives 74,692 cells, 13% more than the flat netlist, because no
-logic is merged across module ports and ``insbuf`` puts 5,636 buffers on
-module outputs.
+``make cell_breakdown-hierarchy`` (``scripts/cell_breakdown_hierarchy.tcl``)
+maps the flow's elaborated design (``1_1_yosys_canonicalize.rtlil`` of the
+signed-off build) again with the hierarchy kept. It runs the flow's steps
+without ``-flatten``: ``synth`` to ``fine`` and from ``fine``, ``dfflibmap``,
+``abc`` with the flow's speed script, libraries, don't-use list, constraints
+and ``-D 1066.6``, ``hilomap`` and ``insbuf``. It then sums Yosys ``stat`` by
+unit and sets each unit against the flat breakdown. It took about three
+minutes, and its negative run (``make cell_breakdown-hierarchy-negative``, a
+flat breakdown without the ``det_acs`` row) failed as it must.
+
+The same steps with ``-flatten``, run once by hand, gave 66,721 cells and
+10,624.3 um2 with the macros, against the flow's 65,961 and 10,541.9, so they
+follow the flow within about 1%. With the hierarchy kept they give 74,692
+standard cells, 13% more than the flat netlist, because nothing is merged
+across module ports and ``insbuf`` puts 5,636 buffers on module outputs.
 
 .. list-table:: Cells by unit, flat rule against kept hierarchy
    :header-rows: 1
@@ -454,9 +464,11 @@ module outputs.
 
 ``det_coef`` and ``det_seed`` together differ by 7% (30,779 against 32,840),
 which is the save multiplexer that the rule moves. ``det_bmu`` differs by 13%
-and ``det_acs`` by 52%. The ACS gap was not explained in this run. The flop
-counts agree but for ``det_coef``, where the hierarchical run merged 16 more
-flops than the flat one.
+and ``det_acs`` by 52%. Mapped alone, the ACS keeps more parallel-prefix carry
+logic (708 ``NAND2``, 687 ``AO21`` and 641 ``AND2`` cells, against 179, 219
+and 126 in the flat netlist's ACS) and fewer majority cells (667 ``MAJx2``
+against 1,551). The flop counts agree but for ``det_coef``, where the
+hierarchical run merged 16 more flops than the flat one.
 
 Other findings
 --------------
@@ -477,6 +489,5 @@ Not checked
   apart from the proof on the partial sums.
 - The 95 control flops of ``det_traceback`` and the registers of the small
   units were compared with the specification by name, not bit by bit.
-- The ACS difference between the flat and hierarchical runs, and the 16
-  flops that only the hierarchical run merged, were not traced.
-- The hierarchical run is not part of the make target.
+- Why ABC maps the ACS differently alone, and which 16 flops only the
+  hierarchical run merged, were not traced.

@@ -14,7 +14,7 @@ PYTHON ?= /usr/bin/python3
 .PHONY: scripts scripts-negative vt_share vt_share-negative power_ratio power_ratio-negative
 .PHONY: clock_slew clock_slew-negative scan_shift scan_shift-negative scripts-force
 .PHONY: power_sources power_sources-negative bus_slew bus_slew-negative
-.PHONY: cell_breakdown cell_breakdown-negative
+.PHONY: cell_breakdown cell_breakdown-negative cell_breakdown-hierarchy cell_breakdown-hierarchy-negative
 
 scripts: power_sources vt_share power_ratio clock_slew scan_shift bus_slew
 scripts-negative: power_sources-negative vt_share-negative power_ratio-negative clock_slew-negative \
@@ -228,4 +228,34 @@ cell_breakdown-negative:
 	else \
 	  tail -1 $(BREAKDOWN_DIR)/negative/cell_breakdown.log; \
 	  echo "cell_breakdown-negative: FAIL, the breakdown stopped before classifying the cells"; exit 1; \
+	fi
+
+# Cross-check of the synthesis figures with the hierarchy kept
+# It maps the flow's elaborated design again without flattening, which takes
+# about three minutes, and compares each unit with the flat breakdown.
+HIERARCHY_ORFS = build/flow/orfs
+HIERARCHY_RUN = HIERARCHY_RTLIL=$(HIERARCHY_ORFS)/results/asap7/lakebed_det/taps$(TAPS)/1_1_yosys_canonicalize.rtlil \
+	HIERARCHY_CONSTR=$(HIERARCHY_ORFS)/objects/asap7/lakebed_det/taps$(TAPS)/abc.constr \
+	FLOW_HOME=$(FLOW_HOME) yosys -q -c scripts/cell_breakdown_hierarchy.tcl
+
+cell_breakdown-hierarchy:
+	mkdir -p $(BREAKDOWN_DIR)/hierarchy
+	HIERARCHY_FLAT_UNITS=$(BREAKDOWN_DIR)/synthesis_units.tsv HIERARCHY_OUT=$(BREAKDOWN_DIR)/hierarchy \
+	  $(HIERARCHY_RUN) 2>&1 | tee $(BREAKDOWN_DIR)/hierarchy/cell_breakdown_hierarchy.log
+	@grep -q "^cell_breakdown_hierarchy: PASS" $(BREAKDOWN_DIR)/hierarchy/cell_breakdown_hierarchy.log
+
+# A flat breakdown without the ACS row must fail before any mapping.
+cell_breakdown-hierarchy-negative:
+	mkdir -p $(BREAKDOWN_DIR)/hierarchy/negative
+	grep -v "^det_acs" $(BREAKDOWN_DIR)/synthesis_units.tsv > $(BREAKDOWN_DIR)/hierarchy/negative/synthesis_units.tsv
+	@if HIERARCHY_FLAT_UNITS=$(BREAKDOWN_DIR)/hierarchy/negative/synthesis_units.tsv \
+	    HIERARCHY_OUT=$(BREAKDOWN_DIR)/hierarchy/negative $(HIERARCHY_RUN) \
+	    > $(BREAKDOWN_DIR)/hierarchy/negative/cell_breakdown_hierarchy.log 2>&1; then \
+	  echo "cell_breakdown_hierarchy-negative: FAIL, the cross-check accepted a breakdown without det_acs"; exit 1; \
+	elif grep "^cell_breakdown_hierarchy: FAIL, .* has no row for det_acs" \
+	    $(BREAKDOWN_DIR)/hierarchy/negative/cell_breakdown_hierarchy.log; then \
+	  echo "cell_breakdown_hierarchy-negative: PASS, the cross-check rejected a breakdown without det_acs"; \
+	else \
+	  tail -1 $(BREAKDOWN_DIR)/hierarchy/negative/cell_breakdown_hierarchy.log; \
+	  echo "cell_breakdown_hierarchy-negative: FAIL, the cross-check stopped before reading the breakdown"; exit 1; \
 	fi
