@@ -76,8 +76,6 @@ proc unit_of_port {name} {
 }
 
 # Kind of each cell, by master and name
-# Registers, clock gates and macros are named after the RTL. The flow's
-# added cells carry the prefixes of the tools and scripts that made them.
 proc cell_kind {inst} {
     set master [$inst getMaster]
     set master_name [$master getName]
@@ -88,6 +86,9 @@ proc cell_kind {inst} {
         CORE_SPACER { return filler }
     }
     if {[regexp {^(SDFH|DFFHQN)x} $master_name]} { return flop }
+    if {[regexp {^(DFF|SDF|DHL|DLL)} $master_name]} {
+        fail "cannot classify $name: register master $master_name is not a scan flop or its plain twin"
+    }
     if {[string match ICG* $master_name]} { return clock_gate }
     if {[string match TIE* $master_name]} { return tie }
     if {[regexp {^(clkbuf_|clkload|delaybuf_)} $name]} { return clock_tree }
