@@ -536,9 +536,12 @@ block gains 1,795 cells and 646.7 um2:
   take the place of the 4,863 buffers of synthesis.
 
 The core's 53% at the first synthesis is 57% in the final database, taps
-included. Every flop has a use in this specification. The coefficient unit
-holds 192 flops above the function's 2,048, because the older error of each
-state is kept as its two shifted LMS steps to shorten the coefficient stage.
+included. The ACS registers each decision twice, once for the traceback and
+once for the coefficient selection, whose 80 select loads a state then have
+flops of their own. The coefficient unit holds 192 flops above the
+function's 2,048, because the older error of each state is kept as its two
+shifted LMS steps to shorten the coefficient stage. Every other flop holds a
+value that this specification defines.
 
 The RTL is frozen at commit ``ff9ee1d``. From then on every RTL change needs a
 reason from a report, a review finding or a failing test, recorded in

@@ -7,11 +7,24 @@ early estimate of about 50,000. This record splits that figure, and the
 added, and compares each unit's flops with what its function needs.
 
 The figures come from ``make cell_breakdown`` (``scripts/cell_breakdown.tcl``)
-at commit ``1ac9ee0``, run on the signed-off build, whose ``1_synth.v`` and
+at commit ``1f419ce``, run on the signed-off build, whose ``1_synth.v`` and
 ``7_eco.odb`` are the files that sign-off's report lists as its inputs. The
 script reads the synthesized netlist, the final database and the stage
 databases between them, and writes its tables to
-``build/scripts/cell_breakdown``. It took about a minute.
+``build/scripts/cell_breakdown``. It took about a minute. It stops on any cell
+that it cannot place in a unit or class, and ``make cell_breakdown-negative``
+showed it stopping on a copy of the netlist with one register renamed out of
+every unit.
+
+.. code-block:: none
+
+   cell_breakdown: final: 0 cells without function, 0 constant flops, 23 flops sharing a D net (see final_findings.txt)
+   cell_breakdown: final: 67750 cells other than taps, fillers and macros
+   cell_breakdown: final: 4879 scan flops take 355.7 um2 more than plain flops of the same drive and Vt
+   cell_breakdown: PASS
+
+   cell_breakdown: FAIL, cannot classify u_spare.best_valid$_SDFFE_PP0P_: no known unit prefix
+   cell_breakdown-negative: PASS, the breakdown rejected a register of no unit
 
 Counting
 --------
@@ -60,7 +73,9 @@ drives it. What is left is shared.
      - 659
 
 The rule places the save multiplexer (the best state's 80-bit set, written
-in ``det_coef``) in ``det_seed``, which its fan-out reaches. The reset
+in ``det_coef``) in ``det_seed``, which its fan-out reaches. About 2,200 of
+the 2,772 cells of ``det_seed`` at synthesis are fed by the ACS's best state
+and the coefficient sets. The reset
 inverter and the reset synchronizer go to the top level (``lakebed_det``).
 
 Cells by unit
@@ -323,9 +338,8 @@ The stage databases show where they came from.
 The clock tree (686 cells) and the hold buffers (1,145 cells, 480 of them on
 shift paths) make up the growth. The repair and port buffers (4,817, of which
 163 serve scan alone) nearly replace the synthesis buffers (4,863), which
-timing-driven placement
-removed (``Removed Buffers 5105`` and ``Inserted Buffers 5389`` in its
-first repair in ``3_place.log``).
+timing-driven placement removed (``Removed Buffers 5105`` and ``Inserted
+Buffers 5389`` in its first repair in ``3_place.log``).
 
 Flops against function
 ----------------------
@@ -373,13 +387,15 @@ formats at ``TAPS`` = 4.
      - every register has a role in the specification
 
 No logic without function was found. The script found no cell without a
-path of data pins to an output port or a macro, and no flop with a constant or
-undriven ``D``, in either netlist. Two
-groups of flops share a ``D`` net in synthesis. The 32 decision copies
-(``u_acs.decision_copy``) are the duplicate that the specification asks for
-to keep the coefficient unit's fanout off the ACS loop. The two first stages
-that synchronize ``reg_rst_n`` in the ``reg_clk`` and ``clk`` domains are
-also required.
+path of data pins to an output port or a macro, and no flop with a constant
+or undriven ``D``, in either netlist. Two groups of flops share a ``D`` net
+in synthesis. The 32 decision copies (``u_acs.decision_copy``) feed only the
+coefficient selection and the originals only the traceback, so the
+selection's 80 select loads a state have flops of their own. The
+specification did not state this duplicate, and the size statement in its
+Floorplan section now does. The two first stages that synchronize
+``reg_rst_n`` in the ``reg_clk`` and ``clk`` domains are both required,
+since each domain needs its own synchronizer.
 
 Partial sums
 ------------
