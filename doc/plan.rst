@@ -537,11 +537,13 @@ block gains 1,795 cells and 646.7 um2:
 
 The core's 53% at the first synthesis is 57% in the final database, taps
 included. The ACS registers each decision twice, once for the traceback and
-once for the coefficient selection, whose 80 select loads a state then have
-flops of their own. The coefficient unit holds 192 flops above the
+once for the coefficient selection, which steers every state's 80-bit set from
+flops of its own. The coefficient unit holds 192 flops above the
 function's 2,048, because the older error of each state is kept as its two
-shifted LMS steps to shorten the coefficient stage. Every other flop holds a
-value that this specification defines.
+shifted LMS steps to shorten the coefficient stage. The other flops hold the
+sets, histories, metrics, decisions, reorder buffer and bus stages of this
+specification, and the control of its sector sequence, traceback and
+register port.
 
 The RTL is frozen at commit ``ff9ee1d``. From then on every RTL change needs a
 reason from a report, a review finding or a failing test, recorded in

@@ -390,8 +390,8 @@ No logic without function was found. The script found no cell without a
 path of data pins to an output port or a macro, and no flop with a constant
 or undriven ``D``, in either netlist. Two groups of flops share a ``D`` net
 in synthesis. The 32 decision copies (``u_acs.decision_copy``) feed only the
-coefficient selection and the originals only the traceback, so the
-selection's 80 select loads a state have flops of their own. The
+coefficient selection and the originals only the traceback, so the selection
+that steers every state's 80-bit set has flops of its own. The
 specification did not state this duplicate, and the size statement in its
 Floorplan section now does. The two first stages that synchronize
 ``reg_rst_n`` in the ``reg_clk`` and ``clk`` domains are both required,
