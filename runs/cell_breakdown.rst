@@ -183,7 +183,12 @@ Cells by unit
 
 Flop counts do not change from synthesis to the final database. The final
 area of each unit includes its scan flops and the port, repair and hold
-buffers in its fan-out. The 19 clock gates are counted in their units.
+buffers in its fan-out. The 19 clock gates are counted in their units:
+four in ``det_acs``, three each in ``det_input``, ``det_reg_port`` and
+``det_traceback``, two each in ``det_regs`` and ``det_seed``, and one each in
+``det_bmu`` and ``det_coef``. So are the six two-flop synchronizers, three in
+``det_reg_port`` and two in ``det_regs``, while the one of ``rst_n`` is the
+top level's.
 ``det_passthru`` grows most for its size. It gains 288 port buffers, 121
 repair buffers and 288 hold buffers (``HB4xp67``), two on each path from
 ``rdb_in`` to stage one.
