@@ -341,7 +341,18 @@ The stage databases show where they came from.
      - 162 hold buffers, 2 split buffers, 1 scan buffer
 
 The clock tree (686 cells) and the hold buffers (1,145 cells, 480 of them on
-shift paths) make up the growth. The repair and port buffers (4,817, of which
+shift paths) make up the growth. The hold repair of the clock tree stage
+reports ``Inserted 259 hold buffers``, but ``4_cts.odb`` holds 909 cells
+named ``hold*`` (888 ``HB4xp67`` and 21 ``BUFx2``) and ``3_chains.odb`` none,
+so the counts here are taken from the databases. The later repairs report
+74 and 162, as counted.
+
+Of the 4,419 repair buffers, 4,280 are named ``place*`` and were added in
+placement (4,285 in ``3_place.odb``). The 91 ``wire*`` and 2 ``load_slew*``
+buffers come from the design repairs of placement, the scan chains and the
+global route, the 44 ``rebuffer*`` from setup repair at the clock tree stage
+(23) and the global route (21), and the 2 ``eco_split_*`` from the ECO. The
+also added the 2 clones. The repair and port buffers (4,817, of which
 163 serve scan alone) nearly replace the synthesis buffers (4,863), which
 timing-driven placement removed (``Removed Buffers 5105`` and ``Inserted
 Buffers 5389`` in its first repair in ``3_place.log``).
