@@ -352,10 +352,10 @@ placement (4,285 in ``3_place.odb``). The 91 ``wire*`` and 2 ``load_slew*``
 buffers come from the design repairs of placement, the scan chains and the
 global route, the 44 ``rebuffer*`` from setup repair at the clock tree stage
 (23) and the global route (21), and the 2 ``eco_split_*`` from the ECO. The
-also added the 2 clones. The repair and port buffers (4,817, of which
-163 serve scan alone) nearly replace the synthesis buffers (4,863), which
-timing-driven placement removed (``Removed Buffers 5105`` and ``Inserted
-Buffers 5389`` in its first repair in ``3_place.log``).
+global route also added the 2 clones. The repair and port buffers (4,817, of
+which 163 serve scan alone) nearly replace the synthesis buffers (4,863),
+which timing-driven placement removed (``Removed Buffers 5105`` and
+``Inserted Buffers 5389`` in its first repair in ``3_place.log``).
 
 Flops against function
 ----------------------
