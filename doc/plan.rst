@@ -454,8 +454,8 @@ synthesis at ``TAPS`` = 4 at 53% utilization of cell and macro area
      - 114.480
      - 19,998.5
 
-The placed size follows from the cell breakdown record in ``runs/`` (``make
-cell_breakdown`` on the signed-off build). Sign-off counts 67,750 placed
+The placed size follows from the run record Cell breakdown at TAPS 4
+(``make cell_breakdown`` on the signed-off build). Sign-off counts 67,750 placed
 cells of 8,436.7 um2, without the 2,850 tap cells, the fillers and the
 macros (2,809.0 um2).
 

@@ -75,8 +75,8 @@ drives it. What is left is shared.
 The rule places the save multiplexer (the best state's 80-bit set, written
 in ``det_coef``) in ``det_seed``, which its fan-out reaches. About 2,200 of
 the 2,772 cells of ``det_seed`` at synthesis are fed by the ACS's best state
-and the coefficient sets. The reset
-inverter and the reset synchronizer go to the top level (``lakebed_det``).
+and the coefficient sets. The reset inverter and the reset synchronizer go
+to the top level (``lakebed_det``).
 
 Cells by unit
 -------------
@@ -189,6 +189,7 @@ four in ``det_acs``, three each in ``det_input``, ``det_reg_port`` and
 ``det_bmu`` and ``det_coef``. So are the six two-flop synchronizers, three in
 ``det_reg_port`` and two in ``det_regs``, while the one of ``rst_n`` is the
 top level's.
+
 ``det_passthru`` grows most for its size. It gains 288 port buffers, 121
 repair buffers and 288 hold buffers (``HB4xp67``), two on each path from
 ``rdb_in`` to stage one.
@@ -376,8 +377,8 @@ formats at ``TAPS`` = 4.
        (below), 2,048 in all
      - 2,240
      - +192: q2 is held as its two shifted LMS steps (``older_raise`` 5 bits
-       and ``older_lower`` 6 bits a reader), a timing choice that the
-       placement record explains
+       and ``older_lower`` 6 bits a reader), a timing choice explained in
+       the run record Placement at TAPS 4
    * - ``det_bmu``
      - metrics 64 x 10 = 640, errors 64 x 2 x 5 = 640
      - 1,280
@@ -421,8 +422,10 @@ registered in the 13 bits of the expected-sample format. At ``TAPS`` = 4 both
 terms lie in -512 to 511, so a sum lies in -1023 to 1024 and needs 12 bits.
 The value 1024 occurs when both taps are -512 and both are subtracted (state
 0). Bit 12 is then always equal to bit 11. Yosys ``sat`` on ``det_coef`` at
-``TAPS`` = 4, with the clock gate removed and two steps from any state, proved
-this for all 32 sums, and found a counterexample for bit 11 against bit 10.
+``TAPS`` = 4 proved this for all 32 sums, and found a counterexample for bit
+11 against bit 10. It was run by hand on ``read_slang`` of ``det_coef.sv`` and
+``det_clock_gate.sv`` with the clock gate cell removed, as ``sat -seq 2
+-prove-skip 1``, so that the sums come from any register state.
 Synthesis merged the two equal flops, so the netlist holds exactly 12 bits of
 each sum (bits 0 to 10 of all 32 sums, and bit 11 or 12 of 16 each). The
 13th bit of the format costs no flop at this setting.
@@ -496,10 +499,10 @@ across module ports and ``insbuf`` puts 5,636 buffers on module outputs.
 
 ``det_coef`` and ``det_seed`` together differ by 7% (30,779 against 32,840),
 which is the save multiplexer that the rule moves. ``det_bmu`` differs by 13%
-and ``det_acs`` by 52%. Mapped alone, the ACS keeps more parallel-prefix carry
-logic (708 ``NAND2``, 687 ``AO21`` and 641 ``AND2`` cells, against 179, 219
-and 126 in the flat netlist's ACS) and fewer majority cells (667 ``MAJx2``
-against 1,551). The flop counts agree but for ``det_coef``, where the
+and ``det_acs`` by 52%. Mapped alone, the ACS has more ``NAND2``, ``AO21``
+and ``AND2`` cells (708, 687 and 641, against 179, 219 and 126 in the flat
+netlist's ACS) and fewer majority cells (667 ``MAJx2`` against 1,551), so
+ABC built its adders differently. The flop counts agree but for ``det_coef``, where the
 hierarchical run merged 16 more flops than the flat one.
 
 Other findings
