@@ -454,7 +454,47 @@ synthesis at ``TAPS`` = 4 at 53% utilization of cell and macro area
      - 114.480
      - 19,998.5
 
-The placed size follows from the run record Cell breakdown at TAPS 4
+The RTL is frozen at commit ``ff9ee1d``. From then on every RTL change needs a
+reason from a report, a review finding or a failing test, recorded in
+``runs/``.
+The datapath runs west to east: the sample input, the BMU and coefficient
+slices, the ACS in the centre, and the traceback in the east.
+
+- The 16 coefficient slices form a 4 x 4 array around the ACS. Slice
+  ``(u, v)`` reads the slices ``(v, w)``, so rows by ``u`` and columns by
+  ``v`` keep that transpose short.
+- The four decision banks sit at the east edge in two pairs, one flush with
+  the north-east corner and one with the south-east corner. One macro of each
+  pair is mirrored so that both pin edges face a shared channel of at least
+  10 um. The decision pins sit between the pairs.
+- The two seed banks sit face to face in the north-west corner, flush with
+  the north edge, the west one mirrored and flush with the west edge, with a
+  shared channel of at least 10 um that opens to the south. The seed logic
+  and the channel-side registers sit below them, the register port at the
+  south-west corner by its pins.
+- The bus pins span the middle of the north and south edges, clear of every
+  macro. ``rdb_out[i]`` lies at the x of ``rdb_in[i]``, bit 0 westmost.
+- Macro channels carry soft placement blockages, with room for about five
+  hold buffers on each input.
+
+The power grid has M1 and M2 follow-pin rails, M5 and M6 straps over the rows
+and M7 straps with the supply pins. Signals stop at M7. The M7 straps are
+0.544 um wide, one pair every 10.8 um, and run the full height of the die.
+
+The SoC feeds the block from M8 straps that run east-west across the M7
+straps. The block is signed off with one M8 strap of each net every 21.6 um,
+VDD from y = 5.4 um and VSS from y = 16.2 um, fed at each crossing with an M7
+strap of its net. The static drop at the workload's power must stay within
+3% of the supply on each net, with 1.2 mW on each decision bank and 2 mW on
+each seed bank. An SoC grid with fewer M8 straps over the block must be
+checked again at integration.
+
+Sizes and margins
+-----------------
+
+The planned size at ``TAPS`` = 4 is about 68,000 placed standard cells of
+8,440 um2 and six macros of 2,809.0 um2 in the frozen core of 19,998.5 um2,
+which they fill to 57% with the tap cells. The placed size follows from the run record Cell breakdown at TAPS 4
 (``make cell_breakdown`` on the signed-off build). Sign-off counts 67,750 placed
 cells of 8,436.7 um2, without the 2,850 tap cells, the fillers and the
 macros (2,809.0 um2).
@@ -545,37 +585,10 @@ sets, histories, metrics, decisions, reorder buffer and bus stages of this
 specification, and the control of its sector sequence, traceback and
 register port.
 
-The RTL is frozen at commit ``ff9ee1d``. From then on every RTL change needs a
-reason from a report, a review finding or a failing test, recorded in
-``runs/``.
-The datapath runs west to east: the sample input, the BMU and coefficient
-slices, the ACS in the centre, and the traceback in the east.
-
-- The 16 coefficient slices form a 4 x 4 array around the ACS. Slice
-  ``(u, v)`` reads the slices ``(v, w)``, so rows by ``u`` and columns by
-  ``v`` keep that transpose short.
-- The four decision banks sit at the east edge in two pairs, one flush with
-  the north-east corner and one with the south-east corner. One macro of each
-  pair is mirrored so that both pin edges face a shared channel of at least
-  10 um. The decision pins sit between the pairs.
-- The two seed banks sit face to face in the north-west corner, flush with
-  the north edge, the west one mirrored and flush with the west edge, with a
-  shared channel of at least 10 um that opens to the south. The seed logic
-  and the channel-side registers sit below them, the register port at the
-  south-west corner by its pins.
-- The bus pins span the middle of the north and south edges, clear of every
-  macro. ``rdb_out[i]`` lies at the x of ``rdb_in[i]``, bit 0 westmost.
-- Macro channels carry soft placement blockages, with room for about five
-  hold buffers on each input.
-
-The power grid has M1 and M2 follow-pin rails, M5 and M6 straps over the rows
-and M7 straps with the supply pins. Signals stop at M7. The M7 straps are
-0.544 um wide, one pair every 10.8 um, and run the full height of the die.
-
-The SoC feeds the block from M8 straps that run east-west across the M7
-straps. The block is signed off with one M8 strap of each net every 21.6 um,
-VDD from y = 5.4 um and VSS from y = 16.2 um, fed at each crossing with an M7
-strap of its net. The static drop at the workload's power must stay within
-3% of the supply on each net, with 1.2 mW on each decision bank and 2 mW on
-each seed bank. An SoC grid with fewer M8 straps over the block must be
-checked again at integration.
+The margins kept against the limits are these. Hold is repaired with 12 ps
+of margin in the ECO stage, because flat timing of a top that holds the
+block can read hold inside it a few picoseconds worse. Setup is repaired with
+5 to 10 ps of margin, which the rerouted nets may spend after extraction.
+SLVT cells are kept for the ACS and BMU cones, and the ECO stage stops
+swapping at 28% of the cells. The 43% of the core left free is filled, and includes the channel
+blockages at the macros.
