@@ -590,5 +590,5 @@ of margin in the ECO stage, because flat timing of a top that holds the
 block can read hold inside it a few picoseconds worse. Setup is repaired with
 5 to 10 ps of margin, which the rerouted nets may spend after extraction.
 SLVT cells are kept for the ACS and BMU cones, and the ECO stage stops
-swapping at 28% of the cells. The 43% of the core left free is filled, and includes the channel
-blockages at the macros.
+swapping at 28% of the cells. The 43% of the core left free is filled,
+and includes the channel blockages at the macros.
