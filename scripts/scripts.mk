@@ -14,10 +14,11 @@ PYTHON ?= /usr/bin/python3
 .PHONY: scripts scripts-negative vt_share vt_share-negative power_ratio power_ratio-negative
 .PHONY: clock_slew clock_slew-negative scan_shift scan_shift-negative scripts-force
 .PHONY: power_sources power_sources-negative bus_slew bus_slew-negative
+.PHONY: top_timing top_timing-negative lef_check lef_check-negative
 
-scripts: power_sources vt_share power_ratio clock_slew scan_shift bus_slew
+scripts: power_sources vt_share power_ratio clock_slew scan_shift bus_slew top_timing lef_check
 scripts-negative: power_sources-negative vt_share-negative power_ratio-negative clock_slew-negative \
-	scan_shift-negative bus_slew-negative
+	scan_shift-negative bus_slew-negative top_timing-negative lef_check-negative
 
 # Inputs of each run
 # The database and netlist are never prerequisites, because the Makefile has
@@ -200,4 +201,56 @@ bus_slew-negative:
 	else \
 	  tail -1 $(BUS_SLEW_DIR)/negative.log; \
 	  echo "bus_slew-negative: FAIL, the script stopped before reading the crossing nets"; exit 1; \
+	fi
+
+# Views timed in a top against the flat block
+SCRIPTS_VIEWS ?= build/flow/views
+TOP_TIMING_DIR = build/scripts/top_timing
+TOP_TIMING_RUN = SCRIPTS_ODB=$(SCRIPTS_ODB) SCRIPTS_SPEF=$(SCRIPTS_SPEF) VIEWS_DIR=$(SCRIPTS_VIEWS) \
+	FLOW_HOME=$(FLOW_HOME) THREADS=$(SCRIPTS_THREADS) scripts/top_timing.sh
+
+top_timing:
+	TOP_TIMING_DIR=$(TOP_TIMING_DIR) $(TOP_TIMING_RUN) 2>&1 | tee $(TOP_TIMING_DIR).log
+	@grep -q "^top_timing: PASS" $(TOP_TIMING_DIR).log
+
+# The FF model given as the SS one must fail at SS.
+top_timing-negative:
+	mkdir -p $(TOP_TIMING_DIR)/negative
+	@if TOP_TIMING_DIR=$(TOP_TIMING_DIR)/negative TOP_TIMING_MODEL_SS=$(SCRIPTS_VIEWS)/lakebed_det_ff.lib \
+	    $(TOP_TIMING_RUN) > $(TOP_TIMING_DIR)/negative.log 2>&1; then \
+	  echo "top_timing-negative: FAIL, the script passed the FF model at SS"; exit 1; \
+	elif grep "^top_timing: FAIL, [0-9]* groups at ss differ from the flat block" $(TOP_TIMING_DIR)/negative.log; then \
+	  echo "top_timing-negative: PASS, the script failed the FF model at SS"; \
+	else \
+	  tail -3 $(TOP_TIMING_DIR)/negative.log; \
+	  echo "top_timing-negative: FAIL, the script stopped before comparing the groups"; exit 1; \
+	fi
+
+# Abstract pins and obstructions
+LEF_CHECK_DIR = build/scripts/lef_check
+LEF_CHECK_RUN = FLOW_HOME=$(FLOW_HOME) THREADS=1 openroad -no_init -no_splash -exit -threads 1 scripts/lef_check.tcl
+
+lef_check:
+	mkdir -p $(LEF_CHECK_DIR)
+	LEF_FILE=$(SCRIPTS_VIEWS)/lakebed_det.lef $(LEF_CHECK_RUN) 2>&1 | tee $(LEF_CHECK_DIR)/lef_check.log
+	@grep -q "^lef_check: PASS" $(LEF_CHECK_DIR)/lef_check.log
+
+# A copy with smp_valid moved half a track and the M6 obstruction removed
+# must fail on both.
+lef_check-negative:
+	mkdir -p $(LEF_CHECK_DIR)
+	test -f $(SCRIPTS_VIEWS)/lakebed_det.lef || { echo "lef_check-negative: FAIL, no LEF"; exit 1; }
+	awk '/^  PIN smp_valid$$/ { moving = 1 } \
+	  moving && $$1 == "RECT" { $$3 += 0.024; $$5 += 0.024; moving = 0 } \
+	  /^  OBS/ { blocked = 1 } \
+	  blocked && /LAYER M6 ;/ { skip = 2 } \
+	  skip > 0 { skip--; next } { print }' $(SCRIPTS_VIEWS)/lakebed_det.lef > $(LEF_CHECK_DIR)/negative.lef
+	@if LEF_FILE=$(LEF_CHECK_DIR)/negative.lef $(LEF_CHECK_RUN) > $(LEF_CHECK_DIR)/negative.log 2>&1; then \
+	  echo "lef_check-negative: FAIL, the check passed a pin off its track and no M6 obstruction"; exit 1; \
+	elif grep "^lef_check: FAIL, smp_valid .* is not on the west edge on a M4 track" $(LEF_CHECK_DIR)/negative.log && \
+	    grep "^lef_check: FAIL, the M6 obstructions leave part of the die open" $(LEF_CHECK_DIR)/negative.log; then \
+	  echo "lef_check-negative: PASS, the check failed the pin off its track and the missing M6 obstruction"; \
+	else \
+	  tail -3 $(LEF_CHECK_DIR)/negative.log; \
+	  echo "lef_check-negative: FAIL, the check did not name both faults"; exit 1; \
 	fi

@@ -1,0 +1,198 @@
+# Abstract pins and obstructions
+
+set lef $::env(LEF_FILE)
+source flow/settings.tcl
+if {![file exists $lef]} {
+    puts "lef_check: FAIL, no LEF $lef"
+    exit 1
+}
+
+# Read the pin tracks that the floorplan makes
+set tracks {}
+set tracks_in [open $platform_dir/openRoad/make_tracks.tcl]
+foreach line [split [read $tracks_in] "\n"] {
+    if {[regexp {^make_tracks (M\d) -x_offset (\S+) -x_pitch (\S+) -y_offset (\S+) -y_pitch (\S+)} \
+            $line -> layer x_offset x_pitch y_offset y_pitch]} {
+        dict set tracks $layer [list $x_offset $x_pitch $y_offset $y_pitch]
+    }
+}
+close $tracks_in
+
+# Sides of the floorplan
+# West and east pins lie on the side layer with their centre on a
+# horizontal track, north and south pins on the edge layer on a vertical one.
+set sides [list \
+    west  $pin_layer_side {smp_* clk rst_n scan_en scan_in*} \
+    east  $pin_layer_side {dec_* scan_out*} \
+    north $pin_layer_edge {rdb_in*} \
+    south $pin_layer_edge {rdb_out* reg_*}]
+
+# Read the abstract
+set lef_in [open $lef]
+set pins {}
+set obstructions {}
+set section ""
+foreach line [split [read $lef_in] "\n"] {
+    if {[regexp {^\s*SIZE (\S+) BY (\S+)} $line -> width height]} {
+    } elseif {[regexp {^  PIN (\S+)} $line -> section]} {
+        dict set pins $section {use SIGNAL shapes {}}
+    } elseif {[regexp {^  OBS} $line]} {
+        set section OBS
+    } elseif {[regexp {^  END} $line]} {
+        set section ""
+    } elseif {$section ne "" && [regexp {USE (\S+) ;} $line -> use]} {
+        dict set pins $section use $use
+    } elseif {$section ne "" && [regexp {LAYER (\S+) ;} $line -> layer]} {
+    } elseif {$section ne "" && [regexp {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
+        set shape [list $layer $x1 $y1 $x2 $y2]
+        if {$section eq "OBS"} {
+            lappend obstructions $shape
+        } else {
+            dict with pins $section {
+                lappend shapes $shape
+            }
+        }
+    }
+}
+close $lef_in
+if {![info exists width] || [dict size $pins] == 0} {
+    puts "lef_check: FAIL, no SIZE or PIN read from $lef"
+    exit 1
+}
+puts "lef_check: $lef holds [dict size $pins] pins on a die of $width x $height um"
+
+proc near {a b} {
+    return [expr {abs($a - $b) < 1e-6}]
+}
+
+proc on_grid {value offset pitch} {
+    set steps [expr {($value - $offset) / $pitch}]
+    return [expr {abs($steps - round($steps)) < 1e-6}]
+}
+
+# Check each signal pin against its side
+set errors 0
+set placed 0
+set edge_x {}
+foreach name [dict keys $pins] {
+    if {[dict get $pins $name use] ne "SIGNAL"} {
+        continue
+    }
+    set side ""
+    foreach {candidate layer patterns} $sides {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set side $candidate
+                set side_layer $layer
+            }
+        }
+    }
+    set shapes [dict get $pins $name shapes]
+    if {$side eq "" || [llength $shapes] != 1} {
+        puts "lef_check: FAIL, $name has [llength $shapes] shapes and side '$side'"
+        incr errors
+        continue
+    }
+    lassign [lindex $shapes 0] layer x1 y1 x2 y2
+    lassign [dict get $tracks $side_layer] x_offset x_pitch y_offset y_pitch
+    set centre_x [expr {($x1 + $x2) / 2.0}]
+    set centre_y [expr {($y1 + $y2) / 2.0}]
+    switch $side {
+        west  {set on_edge [expr {[near $x1 0] && [near [expr {$x2 - $x1}] $pin_length]}]}
+        east  {set on_edge [expr {[near $x2 $width] && [near [expr {$x2 - $x1}] $pin_length]}]}
+        north {set on_edge [expr {[near $y2 $height] && [near [expr {$y2 - $y1}] $pin_length]}]}
+        south {set on_edge [expr {[near $y1 0] && [near [expr {$y2 - $y1}] $pin_length]}]}
+    }
+    if {$side in {west east}} {
+        set on_track [on_grid $centre_y $y_offset $y_pitch]
+    } else {
+        set on_track [on_grid $centre_x $x_offset $x_pitch]
+        dict set edge_x $name $centre_x
+    }
+    if {$layer ne $side_layer || !$on_edge || !$on_track} {
+        puts "lef_check: FAIL, $name ($layer $x1 $y1 $x2 $y2) is not on the $side edge on a $side_layer track"
+        incr errors
+        continue
+    }
+    incr placed
+}
+
+# Check the bus order and the register port
+for {set bit 0} {$bit < 144} {incr bit} {
+    set in_x [dict get $edge_x "rdb_in\[$bit\]"]
+    if {$in_x != [dict get $edge_x "rdb_out\[$bit\]"] || ($bit > 0 && $in_x <= $previous_x)} {
+        puts "lef_check: FAIL, rdb_in\[$bit\] and rdb_out\[$bit\] are not at one x, in order from the west"
+        incr errors
+    }
+    set previous_x $in_x
+}
+dict for {name x} $edge_x {
+    if {[string match reg_* $name] && $x >= [dict get $edge_x "rdb_out\[0\]"]} {
+        puts "lef_check: FAIL, $name lies east of the read-data bus"
+        incr errors
+    }
+}
+
+# Supplies stop on the top supply layer
+foreach name [dict keys $pins] {
+    if {[dict get $pins $name use] eq "SIGNAL"} {
+        continue
+    }
+    foreach shape [dict get $pins $name shapes] {
+        if {[lindex $shape 0] ne $top_supply_layer} {
+            puts "lef_check: FAIL, supply pin $name has a shape on [lindex $shape 0]"
+            incr errors
+        }
+    }
+}
+
+# Obstructions cover the die from M1 to the top routing layer and nothing above
+# A strip between two obstruction edges is covered when the y intervals of
+# the obstructions across it join from the bottom to the top of the die.
+set top_index [string range $max_routing_layer 1 end]
+for {set index 1} {$index <= 9} {incr index} {
+    set rectangles {}
+    foreach shape $obstructions {
+        if {[lindex $shape 0] eq "M$index"} {
+            lappend rectangles [lrange $shape 1 end]
+        }
+    }
+    if {$index > $top_index} {
+        if {[llength $rectangles] > 0} {
+            puts "lef_check: FAIL, [llength $rectangles] obstructions on M$index, above $max_routing_layer"
+            incr errors
+        }
+        continue
+    }
+    set edges [list 0 $width]
+    foreach rectangle $rectangles {
+        lappend edges [lindex $rectangle 0] [lindex $rectangle 2]
+    }
+    set edges [lsort -real -unique $edges]
+    set covered 1
+    foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+        if {$left < 0 || $right > $width} {
+            continue
+        }
+        set reach 0
+        foreach rectangle [lsort -real -index 1 $rectangles] {
+            lassign $rectangle x1 y1 x2 y2
+            if {$x1 <= $left && $x2 >= $right && $y1 <= $reach} {
+                set reach [expr {max($reach, $y2)}]
+            }
+        }
+        if {$reach < $height} {
+            set covered 0
+        }
+    }
+    if {!$covered} {
+        puts "lef_check: FAIL, the M$index obstructions leave part of the die open"
+        incr errors
+    }
+}
+
+if {$errors > 0} {
+    puts "lef_check: FAIL, $errors faults in $lef"
+    exit 1
+}
+puts "lef_check: PASS, $placed signal pins on their edges, layers and tracks, M1 to $max_routing_layer obstructed over the die, supplies on $top_supply_layer only"
