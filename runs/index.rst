@@ -284,3 +284,14 @@ OpenROAD, with the utilization of the core in parentheses.
      - not run
      - 0 judged markers, 191 of 228 windows over 31 draws
      - 11,329 (57%)
+   * - Views in a top against the flat block, and the abstract, on the
+       ``f881822`` build
+     - Views timed in a top
+     - project scripts ``top_timing`` and ``lef_check`` passed, and both
+       negative runs
+     - +23.2 flat, +42.8 top (ports only)
+     - not timed
+     - +27.2 flat, +38.0 top (ports only)
+     - not run
+     - not run
+     - 11,329 (57%)
