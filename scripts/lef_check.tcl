@@ -33,8 +33,9 @@ set pins {}
 set obstructions {}
 set section ""
 foreach line [split [read $lef_in] "\n"] {
-    if {[regexp {^\s*SIZE (\S+) BY (\S+)} $line -> width height]} {
-    } elseif {[regexp {^  PIN (\S+)} $line -> section]} {
+    regexp {^\s*SIZE (\S+) BY (\S+)} $line -> width height
+    regexp {^\s*LAYER (\S+) ;} $line -> layer
+    if {[regexp {^  PIN (\S+)} $line -> section]} {
         dict set pins $section {use SIGNAL shapes {}}
     } elseif {[regexp {^  OBS} $line]} {
         set section OBS
@@ -42,7 +43,6 @@ foreach line [split [read $lef_in] "\n"] {
         set section ""
     } elseif {$section ne "" && [regexp {USE (\S+) ;} $line -> use]} {
         dict set pins $section use $use
-    } elseif {$section ne "" && [regexp {LAYER (\S+) ;} $line -> layer]} {
     } elseif {$section ne "" && [regexp {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
         set shape [list $layer $x1 $y1 $x2 $y2]
         if {$section eq "OBS"} {
@@ -133,7 +133,7 @@ dict for {name x} $edge_x {
     }
 }
 
-# Supplies stop on the top supply layer
+# Keep the supplies on the top supply layer
 foreach name [dict keys $pins] {
     if {[dict get $pins $name use] eq "SIGNAL"} {
         continue
@@ -146,23 +146,32 @@ foreach name [dict keys $pins] {
     }
 }
 
-# Obstructions cover the die from M1 to the top routing layer and nothing above
+# Check that nothing lies above the top routing layer
+set tech_in [open $tech_lef]
+set layer_names [lmap {match name} [regexp -all -inline -line {^LAYER (\S+)\s*$} [read $tech_in]] {set name}]
+close $tech_in
+set above [lrange $layer_names [expr {[lsearch $layer_names $max_routing_layer] + 1}] end]
+if {[llength $above] == 0} {
+    puts "lef_check: FAIL, no layers above $max_routing_layer read from $tech_lef"
+    exit 1
+}
+foreach shape [concat $obstructions {*}[lmap info [dict values $pins] {dict get $info shapes}]] {
+    if {[lindex $shape 0] in $above} {
+        puts "lef_check: FAIL, a shape on [lindex $shape 0], above $max_routing_layer"
+        incr errors
+    }
+}
+
+# Check the obstructions up to the top routing layer
 # A strip between two obstruction edges is covered when the y intervals of
 # the obstructions across it join from the bottom to the top of the die.
 set top_index [string range $max_routing_layer 1 end]
-for {set index 1} {$index <= 9} {incr index} {
+for {set index 1} {$index <= $top_index} {incr index} {
     set rectangles {}
     foreach shape $obstructions {
         if {[lindex $shape 0] eq "M$index"} {
             lappend rectangles [lrange $shape 1 end]
         }
-    }
-    if {$index > $top_index} {
-        if {[llength $rectangles] > 0} {
-            puts "lef_check: FAIL, [llength $rectangles] obstructions on M$index, above $max_routing_layer"
-            incr errors
-        }
-        continue
     }
     set edges [list 0 $width]
     foreach rectangle $rectangles {

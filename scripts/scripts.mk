@@ -210,8 +210,9 @@ TOP_TIMING_RUN = SCRIPTS_ODB=$(SCRIPTS_ODB) SCRIPTS_SPEF=$(SCRIPTS_SPEF) VIEWS_D
 	FLOW_HOME=$(FLOW_HOME) THREADS=$(SCRIPTS_THREADS) scripts/top_timing.sh
 
 top_timing:
-	TOP_TIMING_DIR=$(TOP_TIMING_DIR) $(TOP_TIMING_RUN) 2>&1 | tee $(TOP_TIMING_DIR).log
-	@grep -q "^top_timing: PASS" $(TOP_TIMING_DIR).log
+	mkdir -p $(TOP_TIMING_DIR)
+	TOP_TIMING_DIR=$(TOP_TIMING_DIR) $(TOP_TIMING_RUN) 2>&1 | tee $(TOP_TIMING_DIR)/top_timing.log
+	@grep -q "^top_timing: PASS" $(TOP_TIMING_DIR)/top_timing.log
 
 # The FF model given as the SS one must fail at SS.
 top_timing-negative:

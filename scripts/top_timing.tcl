@@ -45,12 +45,9 @@ set groups {
 }
 
 proc group_slack {kind ports delay} {
-    if {$kind eq "inputs"} {
-        set paths [find_timing_paths -from [get_ports $ports] -path_delay $delay -group_path_count 1]
-    } else {
-        set paths [find_timing_paths -to [get_ports $ports] -path_delay $delay -group_path_count 1]
-    }
-    if {[llength $paths] != 1} {
+    set end [expr {$kind eq "inputs" ? "-from" : "-to"}]
+    set paths [find_timing_paths $end [get_ports $ports] -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
         fail "no constrained $delay path for $ports"
     }
     return [get_property [lindex $paths 0] slack]
