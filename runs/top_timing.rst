@@ -3,11 +3,10 @@ Views timed in a top
 
 The hand-off views were placed in a small top and their boundary timing was
 compared with the flat block. ``make top_timing top_timing-negative
-lef_check lef_check-negative`` ran on a checkout of ``fac563a`` in 2 minutes
-40 seconds, with the
-build folder of the run Sign-off from an empty build folder at f881822, so
-the views, the database ``7_eco.odb`` and its SPEF are those of the
-signed-off build.
+lef_check lef_check-negative`` ran on a checkout of ``6733ef1`` with an
+empty ``build/scripts`` in 2 minutes 39 seconds. The build folder was that
+of the run Sign-off from an empty build folder at f881822, so the views,
+the database ``7_eco.odb`` and its SPEF are those of the signed-off build.
 
 ``scripts/top_timing.sh`` runs two OpenROAD sessions a corner, each with one
 corner's cell views and four threads. The flat session reads the database
@@ -150,8 +149,9 @@ signal pin must touch its edge with one shape of the pin length, on M4 with
 its centre on a horizontal M4 track on the west and east edges, and on M5
 on a vertical M5 track on the north and south edges. ``rdb_out[i]`` must
 share the x of ``rdb_in[i]`` in bit order from the west, and the register
-port must lie west of the bus. The obstructions must cover the die on M1 to
-M7 and nothing above, and the supply pins must lie on M7 alone.
+port must lie west of the bus. The obstructions must cover the die on each
+of M1 to M7, no shape may lie on a layer that the technology LEF lists above
+M7 (V7 to Pad), and the supply pins must lie on M7 alone.
 
 .. code-block:: none
 
