@@ -303,3 +303,14 @@ OpenROAD, with the utilization of the core in parentheses.
      - none
      - none
      - 10,599 at synthesis, 11,329 (57%) final, 8,436.7 of it in placed cells
+   * - Views in a top against the flat block, and the abstract, on the
+       ``f881822`` build
+     - Views timed in a top
+     - project scripts ``top_timing`` and ``lef_check`` passed, and both
+       negative runs
+     - +23.2 flat, +42.8 top (ports only)
+     - not timed
+     - +27.2 flat, +38.0 top (ports only)
+     - not run
+     - not run
+     - 11,329 (57%)
