@@ -67,3 +67,78 @@ would see only the macro's pins, because the macros are black boxes with
 obstructions on M1 to M4, and the signal wires and power straps over them
 from M5 up. Sign-off's routing and LVS checks read the whole die, but the
 deck's own spacing and via rules have not been applied there.
+
+Windows never drawn
+-------------------
+
+``scripts/drc_windows.py`` lists the windows from the draws' own output
+folders. It reads from each folder's ``report.json`` how many windows the
+deck ran on and which GDS it checked, and places every ``drc/window*.gds``
+on the 19 x 12 grid by the box of its vias (V1 to V7). A window keeps the
+whole cells and wires that reach into it, so its other layers spread well
+past its edges, while its vias stay within 0.6 um of them. The script fails
+when a folder lacks its report or window files, when the draws checked
+different GDS files, when a GDS record cannot be read, or when the vias of a
+window do not fit one grid cell within 1 um. It ran on the build's default
+draw (``build/signoff/lakebed_det``) and the 30 seeded draws, with the final
+DEF for the SRAM placements::
+
+    python3 scripts/drc_windows.py --jobs 2 --def build/flow/7_eco.def \
+        --lef $FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef \
+        --lef $FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef \
+        build/signoff/lakebed_det DIR_1 ... DIR_30
+
+Every one of the 1,426 windows fitted its grid cell, and every draw gave 46
+distinct windows. The draw count of each window, north at the top:
+
+.. code-block:: none
+
+           0  1  2  3  4  5  6  7  8  9 10 11 12 13 14 15 16 17 18
+      11   .  .  1  1  .  5  6  4  3  5  9  8  3  5  4  2  .  .  .
+      10   .  .  .  .  .  4 10  8  8 10 11 12  5 10  8  2  .  .  .
+       9   1  .  .  1  . 11 11 11 10 10 10 10  9 13  7  4  .  1  1
+       8   .  .  1  .  .  9 12  9 12  8  7  8  5 10 15  7  .  .  .
+       7   .  1  3  3  1 10  7 13  9  7  4 14  8  6 10  5  6  2  4
+       6   7  9  6  7  9 13  9 13  8  9 13 11 14 10  8 10  6 10  4
+       5   8  9  8 14 12  9 11  7 13 15  4 10 11  6  6  8  7  6  3
+       4   5  8  8  8  8  9 12 12 15 11 11  3 12  6  7  7  3  4  2
+       3   6 10  3 11 10  8  8 11  9  4  9  7 12  7 11  5  .  .  .
+       2   6  6  8 12 11  9  7  7  6 10  7 11  6  6 12  1  .  1  .
+       1   2 10  8  8  6  8  7  7  5 11  7  9  5  8 16  2  2  .  .
+       0   4  4  6  3  6  7  6 10  6  7  8  2  4  1  5  5  .  .  .
+
+   drc_windows: 31 draws, 192 of 228 windows drawn (84.2%), 36 never drawn (15.8%), 27 of them more than half over an SRAM
+
+The list of the 36 windows, with the SRAM under each, is in the Lakebed-DET
+integration, section What you must check at the SoC.
+
+This count is one window above the tables and paragraphs before it, which
+give 191 windows and 37 never drawn. The difference is window (18, 9) over
+decision bank 0, which only the default draw reached (its ``window45.gds``,
+with vias from (171.09, 88.50) to (176.57, 99.28) um). The default draw
+was read from the build's sign-off folder, which a later sign-off run on the
+same GDS had rewritten. The release run on that GDS (the run record
+Sign-off from an empty build folder at f881822, section Release run and CI)
+drew the same 46 windows, so the default draw does not change from run to
+run. The earlier count placed each window by the centre
+of its shapes. This window holds a single cell, the bank's pins and the
+straps over it, and the M5 and M6 straps that it keeps run across most of
+the die, so the centre of the box of its shapes lies at (90.7, 59.4) um, in
+window (9, 5).
+
+With the SRAM footprints taken from the final DEF and the macro LEFs, 27 of
+the 36 windows lie more than half over an SRAM and 9 lie 9% to 30% over one.
+The earlier split of 37 windows into 29 and 8 could not be traced to a
+method. Counted after the default draw and seeds 1 to 6, 12, 18 and 30, the
+script gives 154, 182, 188 and 192 windows, so it agrees with the table
+above up to seed 12 and differs by one window at seeds 18 and 30.
+
+The script was seen to fail on a copy of seed 1's folder whose
+``window0.gds`` was cut to 4,000,001 bytes, on a folder without a report,
+and with the grid given as 12 columns by 19 rows (folder paths shortened):
+
+.. code-block:: none
+
+   drc_windows: FAIL, bad_draw/drc/window0.gds: truncated record header at byte 3999998
+   drc_windows: FAIL, no_report: no report.json
+   drc_windows: FAIL, DIR_2/drc/window0.gds: vias from (66.132, 68.688) to (76.896, 79.812) do not fit one grid cell
