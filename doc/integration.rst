@@ -2,103 +2,195 @@ Lakebed-DET integration
 =======================
 
 ``lakebed_det`` is delivered as a hard macro of 181.17 x 118.80 um that
-contains its own power grid up to M7, six SRAMs and about 68,000 standard
-cells. You place it, connect its supply pins from your M8 straps, drive its two
-clocks and meet its port budgets. This guide gives what you need for that. The
-ports and registers are described in the Lakebed-DET interface, and the
-behaviour in the Lakebed-DET specification.
+contains its own power grid up to M7, six SRAMs and 67,750 standard cells. You
+place it, feed its M7 supply straps from your M8 straps, drive its two clocks
+and meet its port budgets. The ports and registers are described in the
+Lakebed-DET interface, and the behaviour in the Lakebed-DET specification.
+
+The views and figures below belong to the signed-off build, which ``make
+signoff`` made from an empty build folder on commit ``f881822`` and which
+passed sign-off again at ``aedd98a`` (the run record Sign-off from an empty
+build folder at f881822).
 
 Hand-off views
 --------------
 
-``make views`` writes the views from the final database into
-``build/flow/views``. ``make signoff`` builds them too, from a clean checkout.
+``make views`` writes the views from the ECO stage's database into
+``build/flow/views``, and ``make signoff`` runs it before the sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Contents and use
+   * - ``lakebed_det.lef``
+     - Abstract, ``CLASS BLOCK``, ``SIZE 181.17 BY 118.8`` with its origin at
+       the south-west corner of the die. Read it after the platform's
+       technology LEF (``asap7_tech_1x_201209.lef``), whose layer names it
+       uses. The obstructions cover the whole die on M1 to M7 and on the Vt
+       layers, so your signals cross the block on M8 and above only.
+   * - ``lakebed_det_ss.lib``, ``lakebed_det_tt.lib``, ``lakebed_det_ff.lib``
+     - Timing models of functional mode at SS (0.63 V, 100 C), TT (0.70 V,
+       25 C) and FF (0.77 V, 0 C). Times are in ps and capacitances in fF.
+       The models leave out the input driving cells, because your timing
+       adds the driver of each input. Their ``area`` (11,188 um2) is not the
+       die area, so take the size from the LEF.
+   * - ``lakebed_det.v``
+     - Scan-inserted gate-level netlist with the ASAP7 cells and the six
+       fakeram instances. The scan ports are ``scan_en``, ``scan_in[7:0]``
+       and ``scan_out[7:0]``. The netlist has no supply ports, so ``VDD`` and
+       ``VSS`` are connected through the LEF pins.
+   * - ``lakebed_det.spef``
+     - Parasitics of the final layout from one OpenRCX extraction with the
+       platform's only set of rules, which the flow reads at every corner.
+       Units are ns, pF and ohm.
+   * - ``lakebed_det_func.sdc``, ``lakebed_det_shift.sdc``
+     - The block's constraints of functional and scan-shift mode as OpenSTA
+       resolved them. The port delays refer to internal register clock pins
+       (``-reference_pin``), which stand for the mean clock arrival, and the
+       driving cells are left out. Use them to time the block alone with its
+       netlist and SPEF, not as constraints of your top level.
+   * - ``lakebed_det.gds``
+     - Layout with a database unit of 0.25 nm and the top cell
+       ``lakebed_det``. The standard cells are instances of the ASAP7
+       platform's cell layouts. The cells ``fakeram7_256x32`` and
+       ``fakeram_256x64`` are empty, because the platform's fakeram macros
+       have no layout, so you must merge your SRAM layout into them.
+
+The folder also holds the log of each session that wrote the views, and
+``func_no_drivers.sdc`` and ``shift_no_drivers.sdc``, the copies of the
+constraints that those sessions read. You do not need them. There is no
+timing model of shift mode, so time shift with the netlist, the SPEF and
+``lakebed_det_shift.sdc``.
+
+Pins
+----
+
+Every signal pin is a rectangle of 0.024 x 0.192 um at the die edge, on its
+own routing track. The positions are pin centres, read from
+``lakebed_det.lef``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 10 40
+
+   * - Ports
+     - Edge
+     - Layer
+     - Pins
+     - Position (um)
+   * - ``smp_*``, ``clk``, ``rst_n``
+     - west
+     - M4
+     - 27
+     - y = 54.396 to 64.380, pitch 0.384
+   * - ``scan_en``, ``scan_in[7:0]``
+     - west
+     - M4
+     - 9
+     - y = 49.404 to 52.476, pitch 0.384
+   * - ``dec_*``
+     - east
+     - M4
+     - 4
+     - y = 58.812 to 59.964, pitch 0.384
+   * - ``scan_out[7:0]``
+     - east
+     - M4
+     - 8
+     - y = 54.204 to 56.892, pitch 0.384
+   * - ``rdb_in[143:0]``
+     - north
+     - M5
+     - 144
+     - x = 59.388 to 141.756, pitch 0.576, bit 0 westmost
+   * - ``rdb_out[143:0]``
+     - south
+     - M5
+     - 144
+     - each bit at the x of the same bit of ``rdb_in``
+   * - ``reg_*``
+     - south
+     - M5
+     - 80
+     - x = 4.764 to 35.100, pitch 0.384
+   * - ``VSS``
+     - whole die
+     - M7
+     - 16
+     - straps 0.544 wide at x = 4.968 + 10.8 k, k = 0 to 15, full height
+   * - ``VDD``
+     - whole die
+     - M7
+     - 16
+     - straps 0.544 wide at x = 5.640 + 10.8 k, k = 0 to 15, full height
+
+On the west edge the pins run from south to north in the order
+``scan_en``, ``scan_in[0]`` to ``[7]``, and after a gap
+``smp_seed_index[0]`` to ``[7]``, ``smp_sector_end``, ``smp_sector_start``,
+``smp_data1[0]`` to ``[6]``, ``rst_n``, ``clk`` (y = 61.308),
+``smp_data0[0]`` to ``[6]`` and ``smp_valid``. On the east edge they run
+from ``scan_out[0]`` to ``[7]`` and after a gap ``dec_sector_end``,
+``dec_bits[1]``, ``dec_bits[0]`` and ``dec_valid``. On the south edge they
+run from west to east in the order ``reg_clk`` (x = 4.764), ``reg_rst_n``,
+``reg_req``, ``reg_write``, ``reg_addr[0]`` to ``[10]``, ``reg_wdata[0]`` to
+``[31]``, ``reg_ack`` and ``reg_rdata[0]`` to ``[31]``, followed by
+``rdb_out``.
+
+Clocks and resets
+-----------------
+
+``clk`` and ``reg_clk`` are asynchronous to each other. The block's clock
+trees start at the two clock pins, and each timing model gives the insertion
+delay from the pin to the register clock pins as ``min_clock_tree_path`` and
+``max_clock_tree_path``. The table gives them for the rising edge.
 
 .. list-table::
    :header-rows: 1
 
-   * - File
-     - Contents
-   * - ``lakebed_det.gds``
-     - layout, with the standard cells as instances of the ASAP7 platform's
-       cells. The SRAM cells are empty, because the platform's fakeram
-       macros have no layout, so their layout must be merged at the SoC.
-   * - ``lakebed_det.lef``
-     - abstract with pins and obstructions on M1 to M7
-   * - ``lakebed_det_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - timing models in functional mode, in ps and fF
-   * - ``lakebed_det.v``
-     - scan-inserted gate-level netlist
-   * - ``lakebed_det.spef``
-     - parasitics of the final layout
-   * - ``lakebed_det_func.sdc``, ``lakebed_det_shift.sdc``
-     - the block's constraints of both modes, resolved
-
-Each timing model is written in an OpenROAD session that has only its own
-corner loaded, so a fast model never carries slow delays. The models are
-written from the constraints without the input driving cells, because your
-timing adds the driver of each input. The SRAM views are typical only, so
-every arc through an SRAM is an estimate at SS and FF.
-
-Placement and power
--------------------
-
-The pins are on the edges that the specification's floorplan gives: samples
-on the west edge, decisions on the east, the read-data bus in the middle of
-the north (``rdb_in``) and south (``rdb_out``) edges with ``rdb_out[i]`` at
-the x of ``rdb_in[i]``, and the register port at the west end of the south
-edge. Signal routing stays on M1 to M7, so your routes may cross the block on
-M8 and above.
-
-``VDD`` and ``VSS`` are M7 straps 0.544 um wide, one pair every 10.8 um,
-running the full height of the die. Cross them with M8 straps, and connect each
-crossing of straps of the same net with vias. The static IR drop was computed
-with one M8 strap of each net every 21.6 um (``VDD`` from y = 5.4 um, ``VSS``
-from y = 16.2 um), fed at those crossings. With 1.2 mW on each decision
-bank and 2 mW on each seed bank, it was 1.16% on ``VDD`` and 1.33% on
-``VSS`` (an estimate, because the SRAM power is the specification's figure and not a
-measured one).
-A sparser grid over the block needs a new drop analysis. Your own drop adds to
-the block's, so the 3% budget is shared between the two levels.
-
-Clocks
-------
-
-``clk`` (937.5 MHz) and ``reg_clk`` (200 MHz) are asynchronous to each other.
-The block's clock trees start at the two clock pins. Their insertion delay, from
-the pin to the register clock pins, is given in each timing model as
-``min_clock_tree_path`` and ``max_clock_tree_path``.
-
-.. list-table:: Insertion delay in the timing models of run Sign-off on a clean checkout of 509811e (ps)
-   :header-rows: 1
-
    * - Clock
-     - SS
-     - TT
-     - FF
+     - Frequency
+     - Pin capacitance (fF)
+     - SS insertion delay (ps)
+     - TT insertion delay (ps)
+     - FF insertion delay (ps)
    * - ``clk``
+     - 937.5 MHz
+     - 17.3 to 17.8
      - 333 to 436
      - 245 to 317
      - 193 to 247
    * - ``reg_clk``
+     - 200 MHz
+     - 4.2 to 4.6
      - 141 to 164
      - 100 to 116
      - 76 to 88
 
+In shift mode both clocks run at 100 MHz.
+
 The port budgets are referenced to the mean clock arrival at the block's
 registers. Balance your clock tree so that ``clk`` reaches the block's pin
-earlier than your own registers' clock pins by that insertion delay. If you
+earlier than your own registers' clock pins by the insertion delay. If you
 clock the neighbours of the samples, decisions or bus at the same time as the
 block's pin instead, the block's registers are clocked some 400 ps after
 yours at SS, and the budgets below no longer hold.
 
+``rst_n`` resets the channel domain and ``reg_rst_n`` the register port. Both
+are active low and asynchronous at the pins, and they enter two-flop
+synchronizers. Each reset must be held low for at least 16 ``clk`` cycles and
+at least 4 ``reg_clk`` cycles (the Lakebed-DET specification, section
+Resets), which is 20 ns at the functional clocks and 160 ns in shift mode.
+What each reset clears is given in the Lakebed-DET interface, section Resets.
+
 Port budgets
 ------------
 
-The block meets the budgets below at SS, TT and FF, with 5% derating early and
-late, 10% on the SRAMs, and a ``BUFx2_ASAP7_75t_R`` driving each input and
-4 fF on each output. The budget is the time that your side may use outside the
-block, from the clock edge at the mean arrival.
+The block meets the budgets below at SS, TT and FF, with 5% derating early
+and late, 10% on the SRAMs, a ``BUFx2_ASAP7_75t_R`` driving each input and
+4 fF on each output. The budget is the time that your side may use outside
+the block, from the clock edge at the mean arrival.
 
 .. list-table::
    :header-rows: 1
@@ -129,19 +221,91 @@ block, from the clock edge at the mean arrival.
      - 30% of the period
 
 Hold is met at 0 ps of external delay on every port. ``rst_n`` and
-``reg_rst_n`` are asynchronous and enter two-flop synchronizers. Each must be
-held low for at least 16 ``clk`` cycles and at least 4 ``reg_clk`` cycles, as
-the specification, section Resets, describes.
+``reg_rst_n`` have no budget. The constraints bound each of them to its
+synchronizers by one ``clk`` period (1066.6 ps, ignoring clock latency) and
+check no hold on them.
+
+Power grid
+----------
+
+``VDD`` and ``VSS`` are the M7 straps in the pin table, one pair every
+10.8 um. Cross them with M8 straps running east-west, and connect each
+crossing of straps of the same net with vias.
+
+The block's static IR drop was computed with the M8 grid below, fed as ideal
+supplies at every crossing with an M7 strap of the same net (96 points on
+``VDD`` and 80 on ``VSS``). The points are in ``signoff/power_sources.toml``,
+which ``scripts/power_sources.py`` generates from the final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - First M8 strap (um)
+     - Pitch (um)
+     - M8 straps over the block
+   * - ``VDD``
+     - y = 5.4
+     - 21.6
+     - 6, up to y = 113.4
+   * - ``VSS``
+     - y = 16.2
+     - 21.6
+     - 5, up to y = 102.6
+
+With the workload's power at TT, 1.2 mW on each decision bank and 2 mW on
+each seed bank, the drop was 1.16% on ``VDD`` (8.15 mV, at decision bank 0)
+and 1.33% on ``VSS`` (9.31 mV, at decision bank 2), against a limit of 3%
+(the run record Sign-off on a clean checkout of 509811e). The figures are
+estimates, because the SRAM power is the specification's figure and not a
+measured one. A sparser grid over the block needs a new drop analysis. Your
+own drop adds to the block's, so the 3% budget is shared between the two
+levels.
+
+Power
+-----
+
+The power ratios were measured at TT on the final netlist with extracted
+parasitics, from the testbench's full-load, half-load and idle runs. They
+count the standard cells and leave out the 288 pass-through flops, which
+take another 0.61 mW in each run.
+
+.. list-table:: Standard-cell power at TT (the run record Sign-off from an empty build folder at f881822, section Again with the bench of b0af74c)
+   :header-rows: 1
+
+   * - Run
+     - Power (mW)
+     - Against full load
+     - Limit
+   * - Full load, one symbol each cycle
+     - 29.567
+     - 100%
+     -
+   * - Half load, valid every other cycle
+     - 16.285
+     - 55.1%
+     - 60%
+   * - Idle, clock running
+     - 1.584
+     - 5.4%
+     - 12%
+
+Sign-off's power check of the same full-load window gave 54.71 mW for the
+whole block at TT (``runs/signoff.csv``). Sign-off's report of this check on
+the same build puts 24.75 mW of it in the SRAMs and 0.91 mW in leakage. The
+total and the SRAM share are estimates, because the SRAM views are typical
+only.
 
 Timing margin
 -------------
 
-The sign-off run on a clean checkout of ``509811e`` (``runs/signoff.csv``)
-gave +7.3 ps of setup slack at SS and +11.3 ps of hold slack at FF inside the
-block. Flat timing of an SoC that holds a block can read hold inside it a few
-picoseconds worse than the block alone, so the ECO repairs hold in the block
-with a 12 ps margin. Check hold on the block's internal paths in your flat
-timing, with the block's netlist and SPEF.
+The sign-off of this build gave +7.3 ps of setup slack at SS and +11.3 ps of
+hold slack at FF inside the block (``runs/signoff.csv``). Flat timing of an
+SoC that holds a block can read hold inside it a few picoseconds worse than
+the block alone, so the ECO repairs hold in the block with a 12 ps margin.
+Check hold on the block's internal paths in your flat timing, with the
+block's netlist and SPEF. Timing through the SRAMs rests on their
+typical-only views, derated by 10%, and is an estimate at SS and FF.
 
 Scan
 ----
@@ -150,38 +314,79 @@ The block has eight scan chains. Chain 0 holds the 86 ``reg_clk`` flops, and
 chains 1 to 7 hold the 4,793 ``clk`` flops, 684 or 685 each. Shift runs at
 up to 100 MHz with ``scan_en`` high, which also opens every clock gate. The
 scan flops (``SDFHx*``) have only an inverted output, so each flop inverts its
-bit. A chain of odd length returns the pattern inverted. Take the chain order
-and polarity from the netlist. Tie ``scan_en`` low in functional operation,
-as the functional constraints assume.
+bit, and a chain of odd length returns the pattern inverted. Take the chain
+order and polarity from the netlist. Tie ``scan_en`` low in functional
+operation, as the functional constraints assume.
 
-Power
------
+What you must check at the SoC
+------------------------------
 
-The power ratios were measured at TT on the final netlist with extracted
-parasitics, from the testbench's full-load, half-load and idle runs. They count
-the standard cells and leave out the pass-through flops (about 0.61 mW in each
-run).
+The block's own sign-off leaves the following to you.
 
-.. list-table:: Standard-cell power at TT (run Sign-off on a clean checkout of 509811e)
-   :header-rows: 1
+- The SRAM layout. The GDS cells of the six SRAMs are empty, and the
+  block's DRC and LVS took the SRAMs as black boxes made of their LEF pins.
+- LVS with devices. The platform has no LVS deck, so sign-off traced the
+  GDS's metal and vias to the cells' pins and extracted no device.
+- Antennas. The platform has no antenna rules, and no antenna check ran.
+- DRC markers of 15 rules that stock ASAP7 blocks break too. Sign-off counts
+  them without judging them, 15,898 to 17,799 in each draw of windows (the
+  run record Other draws of the DRC check), most of them in the via rules
+  ``V4.M5.AUX.2``, ``V6.M7.AUX.2`` and ``V2.M3.AUX.2``.
+- DRC of 36 windows. Sign-off runs the DRC deck on 46 windows that it draws
+  from a grid of 19 x 12 windows of 9.54 x 9.90 um over the die. The default
+  draw and 30 other draws on the same GDS reached 192 of the 228 windows and
+  judged no marker there. The deck never ran on the 36 windows below (15.8%
+  of the die), so none of its rules has been applied there.
 
-   * - Run
-     - Power (mW)
-     - Against full load
-     - Limit
-   * - Full load, one symbol each cycle
-     - 29.57
-     - 100%
-     -
-   * - Half load, valid every other cycle
-     - 16.28
-     - 55.1%
-     - 60%
-   * - Idle, clock running
-     - 1.58
-     - 5.4%
-     - 12%
+The table of windows was printed by ``scripts/drc_windows.py`` from the
+output folders of the 31 draws and the final DEF (the run record Other draws
+of the DRC check, section Windows never drawn). Coordinates are in um from the
+south-west corner of the die, and the share is the part of the window's area
+that lies over an SRAM.
 
-Sign-off's power check of the full-load window gave 54.7 mW for the whole
-block, of which 24.7 mW is in the SRAMs and 0.91 mW is leakage. These figures
-rest on the typical-only SRAM views and are estimates.
+====== ==== ======== ======== ======== ======== ========================== ======
+Column Row  x0 (um)  y0 (um)  x1 (um)  y1 (um)  SRAM                       Share
+====== ==== ======== ======== ======== ======== ========================== ======
+16     0      152.56     0.00   162.10     9.90 u_traceback.u_bank3.u_ram     51%
+17     0      162.10     0.00   171.63     9.90 u_traceback.u_bank2.u_ram     17%
+18     0      171.63     0.00   181.17     9.90 u_traceback.u_bank2.u_ram     52%
+17     1      162.10     9.90   171.63    19.80 u_traceback.u_bank2.u_ram     22%
+18     1      171.63     9.90   181.17    19.80 u_traceback.u_bank2.u_ram     66%
+16     2      152.56    19.80   162.10    29.70 u_traceback.u_bank3.u_ram     65%
+18     2      171.63    19.80   181.17    29.70 u_traceback.u_bank2.u_ram     66%
+16     3      152.56    29.70   162.10    39.60 u_traceback.u_bank3.u_ram     65%
+17     3      162.10    29.70   171.63    39.60 u_traceback.u_bank2.u_ram     22%
+18     3      171.63    29.70   181.17    39.60 u_traceback.u_bank2.u_ram     66%
+0      7        0.00    69.30     9.54    79.20 u_seed.u_bank0.u_ram          30%
+0      8        0.00    79.20     9.54    89.10 u_seed.u_bank0.u_ram          66%
+1      8        9.54    79.20    19.07    89.10 u_seed.u_bank0.u_ram         100%
+3      8       28.61    79.20    38.14    89.10 u_seed.u_bank1.u_ram          77%
+4      8       38.14    79.20    47.68    89.10 u_seed.u_bank1.u_ram          98%
+16     8      152.56    79.20   162.10    89.10 u_traceback.u_bank1.u_ram     65%
+17     8      162.10    79.20   171.63    89.10 u_traceback.u_bank0.u_ram     22%
+18     8      171.63    79.20   181.17    89.10 u_traceback.u_bank0.u_ram     66%
+1      9        9.54    89.10    19.07    99.00 u_seed.u_bank0.u_ram         100%
+2      9       19.07    89.10    28.61    99.00 u_seed.u_bank0.u_ram           9%
+4      9       38.14    89.10    47.68    99.00 u_seed.u_bank1.u_ram          98%
+16     9      152.56    89.10   162.10    99.00 u_traceback.u_bank1.u_ram     65%
+0      10       0.00    99.00     9.54   108.90 u_seed.u_bank0.u_ram          66%
+1      10       9.54    99.00    19.07   108.90 u_seed.u_bank0.u_ram         100%
+2      10      19.07    99.00    28.61   108.90 u_seed.u_bank0.u_ram           9%
+3      10      28.61    99.00    38.14   108.90 u_seed.u_bank1.u_ram          77%
+4      10      38.14    99.00    47.68   108.90 u_seed.u_bank1.u_ram          98%
+16     10     152.56    99.00   162.10   108.90 u_traceback.u_bank1.u_ram     65%
+17     10     162.10    99.00   171.63   108.90 u_traceback.u_bank0.u_ram     22%
+18     10     171.63    99.00   181.17   108.90 u_traceback.u_bank0.u_ram     66%
+0      11       0.00   108.90     9.54   118.80 u_seed.u_bank0.u_ram          52%
+1      11       9.54   108.90    19.07   118.80 u_seed.u_bank0.u_ram          78%
+4      11      38.14   108.90    47.68   118.80 u_seed.u_bank1.u_ram          77%
+16     11     152.56   108.90   162.10   118.80 u_traceback.u_bank1.u_ram     51%
+17     11     162.10   108.90   171.63   118.80 u_traceback.u_bank0.u_ram     17%
+18     11     171.63   108.90   181.17   118.80 u_traceback.u_bank0.u_ram     52%
+====== ==== ======== ======== ======== ======== ========================== ======
+
+Of the 36 windows, 27 lie more than half over an SRAM, on the seed banks in
+the north-west corner and the decision banks in the east. The other 9 lie 9%
+to 30% over one: window (0, 7) at the south edge of seed bank 0, two in the
+channel between the seed banks (column 2), and six in the channel between
+the decision banks of each pair (column 17).
