@@ -27,7 +27,10 @@ Windows covered
 The windows form a grid of 19 by 12 on the die (9.54 x 9.90 um). Each
 window's clipped layout was read from the run's ``drc/window*.gds`` and
 placed on that grid by the centre of its shapes. Every draw gave 46 distinct
-grid positions, as the tool's note says. The earlier figure of 65.6% for
+grid positions, as the tool's note says. That placement put one window of
+the default draw in the wrong cell, so the counts of this section are one
+window short from seed 18 on. The section Windows never drawn gives the
+corrected counts, 192 windows judged and 36 never drawn. The earlier figure of 65.6% for
 seven draws was an estimate by area. Counted by window it is 67.5%.
 
 .. list-table::
@@ -62,7 +65,8 @@ about one window in five runs, so they were stopped at seed 30.
 What stays unchecked
 --------------------
 
-The deck has not run on 37 windows (16.2% of the die). Inside an SRAM it
+The deck has not run on 36 windows (15.8% of the die, by the count of the
+section Windows never drawn). Inside an SRAM it
 would see only the macro's pins, because the macros are black boxes with
 obstructions on M1 to M4, and the signal wires and power straps over them
 from M5 up. Sign-off's routing and LVS checks read the whole die, but the

@@ -282,7 +282,7 @@ OpenROAD, with the utilization of the core in parentheses.
      - not timed
      - not timed
      - not run
-     - 0 judged markers, 191 of 228 windows over 31 draws
+     - 0 judged markers, 192 of 228 windows over 31 draws
      - 11,329 (57%)
    * - Whole sign-off with the frozen outline goal, on the ``f881822``
        build
