@@ -1842,6 +1842,41 @@ module lakebed_det_tb;
         wait_sector_ends(sector_ends_seen + 1);
         check_saved(1);
 
+        // Start at the minimum lead after rst_n in a valid gap
+        $display("%s: rst_n in a valid gap, then a start at the minimum lead", test_name);
+        start_sector(3);
+        lead_wait(LeadCycles);
+        drive_samples(3, 0, 130, PatternRandom, 1'b0);
+        idle(random_range(3, 12));
+        pulse_resets(1'b1, 1'b0, reset_ns);
+        sector_after_reset(4);
+        seed_check(sectors[3].index, "seed set of the sector reset in a gap");
+
+        // Cut a flush in its last cycles
+        // The first run of the sector gives its delay to dec_sector_end. In the second the
+        // synchronized reset acts two to six cycles before that delay.
+        $display("%s: rst_n in the last cycles of a flush", test_name);
+        for (int trial = 0; trial < 2; trial++) begin
+            preload_set_of(5);
+            preload_set_of(4);
+            start_sector(5);
+            lead_wait(LeadCycles);
+            drive_samples(5, 0, sectors[5].length, PatternFull, 1'b1);
+            end_sector(5, 1'b1);
+            if (trial == 0) begin
+                wait_sector_ends(sector_ends_seen + 1);
+                check_saved(5);
+            end else begin
+                while (cycle < last_end_cycle + end_delay_of[sectors[5].length] - random_range(5, 9))
+                    tick();
+                $display("%s: rst_n falls %0d cycles after the sector end, dec_sector_end due after %0d", test_name,
+                         cycle - last_end_cycle, end_delay_of[sectors[5].length]);
+                pulse_resets(1'b1, 1'b0, reset_ns);
+                sector_after_reset(4);
+                check_saved(5);
+            end
+        end
+
         // Measure a seed read
         $display("%s: rst_n in each clk cycle of a read and a write", test_name);
         fork
@@ -1947,6 +1982,17 @@ module lakebed_det_tb;
         wait_sector_ends(sector_ends_seen + 1);
         check_saved(2);
         finish_status_check("STATUS at the end");
+    endtask
+
+    // Start a sector as soon as the channel is out of reset, at the minimum lead
+    task automatic sector_after_reset(int s);
+        wait_channel_ready();
+        start_sector(s, 1'b0);
+        lead_wait(LeadCycles);
+        drive_samples(s, 0, sectors[s].length, PatternRandom, 1'b1);
+        end_sector(s, 1'b1);
+        wait_sector_ends(sector_ends_seen + 1);
+        check_saved(s);
     endtask
 
     // Port reset run
