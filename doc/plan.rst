@@ -340,6 +340,17 @@ flops have no asynchronous reset. Every clock gate's enable includes its
 domain's synchronized reset, so a reset reaches gated registers in a valid
 gap.
 
+The reset term matters only where a register behind the gate has a reset
+value. The path metrics and every register of the coefficient unit (sets,
+partial sums, histories and errors) have none, so for their two gates the term
+only clocks don't-care values through the reset. After a channel reset no
+sector is open, and these registers are next read after the load of the next
+accepted start, which writes all of them: samples count only from eight cycles
+after the start, and the drain of a sector that ends inside its lead waits for
+the load. Whatever they held before that load is never used, so the term in
+those two enables changes nothing at the ports. It stays there so that every
+gate follows the same rule.
+
 .. list-table::
    :header-rows: 1
 
