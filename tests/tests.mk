@@ -4,7 +4,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF_CONFIG = signoff/lakebed_det.toml
 RTL_SOURCES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: ci function model-test cases-check xcheck xcheck-negative
+.PHONY: ci function model-test cases-check xcheck xcheck-negative formal
 
 # Run everything that CI runs, in order of cost
 ci: model-test cases-check xcheck xcheck-negative function ci-flow early
@@ -43,3 +43,17 @@ xcheck-negative: build/xcheck/xcheck.vvp
 	else \
 	  echo "xcheck-negative: FAIL, the check passed a design that was never reset"; exit 1; \
 	fi
+
+# Prove mutants that no test can catch equivalent to their units (outside CI, a few minutes)
+# The negative runs give each harness a mutant that does change the ports.
+formal:
+	tests/formal/prove.sh tests/formal/mutants/draw1_mutant5.patch pass free
+	tests/formal/prove.sh tests/formal/mutants/draw3_mutant99.patch pass
+	tests/formal/prove.sh tests/formal/mutants/draw4_mutant95.patch pass
+	LEMMAS=31 tests/formal/prove.sh tests/formal/mutants/draw6_mutant31.patch pass
+	LEMMAS=92 tests/formal/prove.sh tests/formal/mutants/draw1_mutant92.patch pass
+	tests/formal/prove.sh tests/formal/mutants/negative_input.patch fail free
+	tests/formal/prove.sh tests/formal/mutants/negative_input.patch fail
+	LEMMAS=31 tests/formal/prove.sh tests/formal/mutants/negative_input.patch fail
+	tests/formal/prove.sh tests/formal/mutants/negative_traceback.patch fail
+	LEMMAS=92 tests/formal/prove.sh tests/formal/mutants/negative_traceback.patch fail
