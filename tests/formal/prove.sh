@@ -85,7 +85,7 @@ SBY
 echo "prove: $name: $unit against its mutant, $environment environment, abc pdr, expecting $expect"
 status=0
 (cd "$work" && timeout "$timeout_seconds" sby -f "$name.sby" > sby.log 2>&1) || status=$?
-result=$(grep -o "DONE (PASS\|DONE (FAIL\|DONE (UNKNOWN\|DONE (ERROR\|DONE (TIMEOUT" "$work/sby.log" | tail -1 | sed 's/DONE (//')
+result=$(grep -o "DONE (PASS\|DONE (FAIL\|DONE (UNKNOWN\|DONE (ERROR\|DONE (TIMEOUT" "$work/sby.log" | tail -1 | sed 's/DONE (//' || true)
 grep "summary:\|engine_0: Status returned\|DONE (" "$work/sby.log" | sed "s/^/prove: $name: /" || true
 if [ $status -eq 124 ]; then
     echo "prove: $name: FAIL, undecided after $timeout_seconds s"

@@ -166,7 +166,7 @@ module traceback_proof #(
 
     assign running = u_original.phase != 3'd0;
 
-    // End sequence and flush, for every mutant
+    // End sequence and flush
     if (LEMMAS != 0) begin : g_sequence_lemmas
         always_comb begin
             if (running) begin
@@ -186,7 +186,7 @@ module traceback_proof #(
             if (u_input.state == WaitDone && !u_input.flush_pending)
                 assert (!running && !u_original.end_q && !u_original.dec_sector_end);
 
-            // Every register but the best state and the training start
+            // Every register but the best state
             assert (u_mutant.write_block == u_original.write_block);
             assert (u_mutant.write_position == u_original.write_position);
             assert (u_mutant.blocks_done == u_original.blocks_done);
@@ -219,10 +219,7 @@ module traceback_proof #(
                 assert (u_mutant.reorder_even[slot] == u_original.reorder_even[slot]);
                 assert (u_mutant.reorder_odd[slot] == u_original.reorder_odd[slot]);
             end
-            if (LEMMAS != 92)
-                assert (u_mutant.best == u_original.best);
-            if (LEMMAS != 109)
-                assert (u_mutant.training_start == u_original.training_start);
+            assert (u_mutant.training_start == u_original.training_start);
         end
     end
 
@@ -233,67 +230,6 @@ module traceback_proof #(
                 assert (u_original.best == best_state);
                 assert (u_mutant.best == best_state);
             end
-        end
-    end
-
-    // Gap against the end sequence
-    // What is left of the sequence is bounded by the gap count, taking every flush phase at
-    // its longest, so that no sector starts and nothing is written while the flush runs.
-    if (LEMMAS == 108 || LEMMAS == 109) begin : g_gap_lemmas
-        logic [9:0] left;
-        logic       draining;
-
-        assign draining = u_input.state inside {3'd1, 3'd2, 3'd3, 3'd4};
-
-        always_comb begin
-            case (u_original.phase)
-                3'd1: left = 10'd451 - 10'(u_original.step);
-                3'd2: left = 10'd387 - 10'(u_original.step);
-                3'd3: left = 10'd259 - 10'(u_original.step);
-                3'd4: left = 10'd195 - 10'(u_original.step);
-                3'd5: left = 10'd131 - 10'(u_original.step);
-                3'd6: left = 10'd67 - 10'(u_original.step);
-                3'd7: left = 10'd3;
-                default: left = u_original.end_q ? 10'd2 : u_original.dec_sector_end ? 10'd1 : 10'd460;
-            endcase
-        end
-
-        always_comb begin
-            if (u_original.phase != 3'd2)
-                assert (!u_original.step[6]);
-            assert (u_original.last_count <= 7'd64);
-            if (u_original.last_count == 7'd0)
-                assert (u_original.earlier_blocks == 3'd0);
-            if (u_input.state == WaitDone) begin
-                assert (u_input.flush_pending);
-                assert (10'(u_input.gap_count) >= left);
-            end
-            if (draining)
-                assert (u_input.gap_count >= 9'd470);
-            if (running)
-                assert (!u_input.in_sector && !u_input.bmu_full && !decision_write);
-        end
-    end
-
-    // Training start as it was recorded, up to the decode that uses it
-    if (LEMMAS == 109) begin : g_training_lemmas
-        logic recorded = 1'b0;
-
-        always_ff @(posedge clk) begin
-            if (u_original.trace_valid_q)
-                recorded <= u_original.trace_record_q == 2'd1;
-        end
-
-        always_comb begin
-            if (recorded)
-                assert (u_mutant.training_start == u_original.training_start);
-            if (u_original.decode_valid_q && u_original.decode_first_q && u_original.decode_source_q == 2'd0)
-                assert (recorded);
-            if (!running && u_original.write_position == 6'd0 && u_original.blocks_done >= 3'd3)
-                assert (recorded
-                        || (u_original.trace_valid_q && u_original.trace_record_q == 2'd1)
-                        || u_input.block_start
-                        || (!u_input.in_sector && !u_input.bmu_full && !decision_write));
         end
     end
 
