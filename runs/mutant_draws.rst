@@ -118,3 +118,204 @@ formally.
      - The extra steps come after the two real ones have emptied the loop
        pipeline, and no sample can arrive then, since the next sector start
        is at least 512 cycles after the end.
+
+Proofs and the reset cases of R6
+--------------------------------
+
+The nine survivors were taken up again on the bench of ``d53c328``. That
+commit adds two cases of review finding R6 to the ``reset_channel`` run, the
+reset that two of the survivors drop from a clock-gate enable. In the first,
+``rst_n`` at its minimum length cuts a sector in a valid gap, and the next
+sector starts as soon as the channel is out of reset, with its first sample at
+the minimum lead of eight cycles. In the second, a sector runs once to measure
+its delay to ``dec_sector_end``, then runs again with the synchronized reset
+acting two to six cycles before that delay, and a sector again starts at once.
+Both later sectors must be bit-exact and save their sets, the cut sector must
+save nothing, and no ``dec_sector_end`` may follow the reset. Both cases pass,
+and neither catches draw 3 mutant 4 or draw 4 mutant 110. The registers behind
+those two gates have no reset value and are written by the next load before
+anything reads them, which the specification now states in section Resets.
+
+The function checks on the new bench, ``signoff run signoff/lakebed_det.toml
+--only lock,design,bench,coverage,mutants --out build/signoff/function -j 3``:
+
+.. code-block:: none
+
+   PASS  bench        14 of 14 items passed, 138 s
+   PASS  coverage     3 of 3 items passed, 141 s
+   PASS  mutants      2 of 2 items passed, 230 s
+
+Its ``report.json`` gives ``lines_percent`` 99.61 and ``branches_percent``
+99.25, unchanged at 99.6% and 99.2%, and the default draw again caught 30 of
+30 and 20 of 20. The simulator time of the ten runs depends on the load of
+the machine. Two bench runs (``--only bench -j 4``) made one after the other,
+with the same two proofs running beside them, gave ``rtl_simulation_s``
+1.608 for the new bench and 1.577 for the bench before it. The draws with
+seeds 1, 3, 4 and 6 (``--only mutants --seed N -j 3``) left the same nine
+survivors:
+
+.. code-block:: none
+
+   note: survivor 5 (all): rtl/det_input.sv:154: bit 0 of a constant inverted in 'if (rst) begin', in the logic of u_input.lead_count (Yosys's $mux, pin A, bit 0 of 3)
+   note: survivor 92 (control): rtl/det_traceback.sv:379: u_input.flush_start stuck at 1 as the condition of 'if (flush_start) begin', in the logic of u_traceback.best
+   note: survivor 108 (control): rtl/det_traceback.sv:145: the case match for 'FLUSH_IDLE: begin' stuck at 1, in the logic of u_traceback.decode_read
+   note: survivor 109 (control): rtl/det_traceback.sv:460: 'trace_record_q == RECORD_TRAINING' stuck at 1, in the logic of u_traceback.training_start
+   note: survivor 4 (all): rtl/det_acs.sv:35: u_acs.rst stuck at 0 in 'enable | load | rst', in the logic of u_acs.u_metric_gate.enable
+   note: survivor 99 (control): rtl/det_input.sv:256: '~flush_pending' stuck at 0, in the logic of u_input.state
+   note: survivor 95 (control): rtl/det_input.sv:256: '~save_request | save_done' stuck at 1 in '(~save_request | save_done) & (~flush_pending | flush_done)', in the logic of u_input.state
+   note: survivor 110 (control): rtl/det_coef.sv:60: u_acs.rst stuck at 0 in 'enable | load | rst', in the logic of u_coef.u_coef_gate.enable
+   note: survivor 31 (all): rtl/det_input.sv:118: u_input.state[2] stuck at 0 in 'state == DRAIN_FIRST', in the logic of u_input.drain_step (Yosys's $eq, pin A, bit 2 of 3)
+
+.. list-table:: Survivors of each draw
+   :header-rows: 1
+
+   * - Draw
+     - Bench of ``b0af74c``
+     - Bench of ``d53c328``
+   * - default
+     - none
+     - none
+   * - seed 1
+     - 5, 92, 108, 109
+     - 5, 92, 108, 109
+   * - seed 3
+     - 4, 99
+     - 4, 99
+   * - seed 4
+     - 95, 110
+     - 95, 110
+   * - seed 6
+     - 31
+     - 31
+
+No test can catch any of the nine, because none changes what the ports show
+under inputs that the interface specification allows or answers. The
+survivors were therefore given to formal proofs.
+
+How the proofs work
+~~~~~~~~~~~~~~~~~~~
+
+``tests/formal/prove.sh`` takes a mutant as a patch of its RTL file (in
+``tests/formal/mutants``), builds the unit as written and the mutant side by
+side in a harness, and runs SBY with ``abc pdr`` (``aigsmt z3`` for the
+traces, never Yices) to prove that every output of the mutant equals the
+unit's in every cycle. The units around it are taken as written, in one copy
+that both sides share, or are left out with their answers free. Outputs that
+are equal in every cycle leave every other unit, and so every port, as it
+was. The proofs rest on these conditions:
+
+- every flop of both copies starts at zero, as in the mutant check's own
+  proofs, while ``rst``, the port inputs and every answer from outside the
+  harness are free in every cycle, so a reset at any time is covered,
+- ``scan_en`` is held low,
+- each clock gate is modelled as an enable of its flops
+  (``tests/formal/ungate.py``), which is what the latch-based cell does when
+  its enable settles within the cycle,
+- the SRAM read data is free in every cycle and the same for both copies,
+  and the bank pins of the two traceback copies are proved equal, so every
+  memory content is covered,
+- the traceback harness leaves the path metrics free, because they reach the
+  traceback only through the best state.
+
+No sum of 64 bits or more lies in any cone, the widest being the 12-bit path
+metric, which the traceback harness cuts. ``make formal`` runs the proofs
+that ended and the negative runs, in which each harness, with and without
+the lemmas, is given a mutant that does change the ports (the lead check
+dropped from ``accept``, or the decision write address inverted) and must
+find the counterexample.
+
+.. code-block:: none
+
+   prove: draw1_mutant5: SBY [draw1_mutant5] summary: engine_0 (abc pdr) returned PASS
+   prove: draw3_mutant99: SBY [draw3_mutant99] summary: engine_0 (abc pdr) returned PASS
+   prove: draw4_mutant95: SBY [draw4_mutant95] summary: engine_0 (abc pdr) returned PASS
+   prove: draw6_mutant31: SBY [draw6_mutant31] summary: engine_0 (abc pdr) returned PASS
+   prove: draw1_mutant92: SBY [draw1_mutant92] summary: engine_0 (abc pdr) returned PASS
+   prove: negative_input: SBY [negative_input] summary: engine_0 (abc pdr) returned FAIL
+   prove: negative_input: PASS, the proof found the counterexample
+   prove: negative_traceback: SBY [negative_traceback] summary: engine_0 (abc pdr) returned FAIL
+   prove: negative_traceback: PASS, the proof found the counterexample
+
+The whole target took about five minutes, 223 s of it in the proof of draw 6
+mutant 31, and each of the five negative runs found its counterexample
+within 5 s.
+
+Draw 1 mutant 92 and draw 6 mutant 31 needed lemmas, which the harnesses
+hold and prove along with the comparison. For mutant 92 they tie a running
+flush to the end sequence's last state, in which no search runs and the best
+state holds still, and they make the other registers of the two copies equal.
+For mutant 31 they bound what is left of the end sequence by the gap count,
+taking every flush phase at its longest (451 cycles from the flush start),
+so that no sector can start and no sample can be taken before the sequence
+ends. Without them ``abc pdr`` ran for two to four minutes on each without a
+result, and with them it took 6 s and 223 s.
+
+Outcome
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Draw, mutant
+     - Change
+     - Outcome
+   * - 1, 5
+     - reset value of ``lead_count`` bit 0 inverted
+     - Proved with every answer from outside ``det_input`` free,
+       ``make formal`` (``draw1_mutant5``).
+   * - 1, 92
+     - ``best`` taken in every cycle
+     - Proved in the traceback harness with its lemmas, ``make formal``
+       (``draw1_mutant92``).
+   * - 1, 108
+     - idle-phase ``decode_read`` in every flush phase
+     - Listed. In the flush phases that reach the changed logic no decision
+       is written, because no sector can start before the end sequence ends
+       (the bound that the lemmas of draw 6 mutant 31 prove), so the read
+       stays low. A run of the traceback harness with that bound as lemmas
+       ended undecided at its 25-minute limit, and the lemmas were not kept.
+   * - 1, 109
+     - ``training_start`` taken at every trace step
+     - Listed. The training start is read only by the first decode of a
+       block period, right after the last training step has recorded it.
+       Other trace steps change it after that read, or in a flush, after
+       which the next sector's block start clears the block count before any
+       decode. A run of the traceback harness with these facts and the gap
+       bound as lemmas ended undecided at its 25-minute limit, and the
+       lemmas were not kept.
+   * - 3, 4
+     - ``rst`` out of the path-metric gate's enable
+     - Listed. The reset cases of R6 pass with it, and the specification,
+       section Resets, gives the reason: the path metrics have no reset value
+       and the next load writes them before any use.
+   * - 4, 110
+     - ``rst`` out of the coefficient gate's enable
+     - Listed, for the same reason as draw 3 mutant 4. The cone of the
+       coefficient sets runs through the branch metrics to the decisions, so
+       no proof was tried.
+   * - 3, 99
+     - ``~flush_pending`` taken as 0 in the end sequence's exit
+     - Proved in the ``det_input`` harness with the add-compare-select, the
+       seed store and the traceback as written, ``make formal``
+       (``draw3_mutant99``).
+   * - 4, 95
+     - the save term of the same exit taken as 1
+     - Proved in the same harness, ``make formal`` (``draw4_mutant95``).
+   * - 6, 31
+     - the drain step also taken in the end sequence's last state
+     - Proved in the ``det_input`` harness with its lemmas, ``make formal``
+       (``draw6_mutant31``).
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+The proofs start both copies from zeros, not from any power-up state, and
+they stand on the clock-gate model above. A proof of the whole block was not
+tried, and draw 1 mutants 108 and 109 and the two reset-term mutants are not
+proved. The first run of draw 6 mutant 31 left the add-compare-select out of
+the harness, and with ``best_valid`` free it found a case in which the search
+result comes more than 512 cycles after the sector end, so that the next
+sector starts while the end sequence still waits. The add-compare-select
+answers two cycles after the search, so this case cannot arise in the block,
+and the harness now holds it.
