@@ -284,14 +284,6 @@ if {$eco_round == 1} {
     repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffering \
         -skip_buffer_removal -max_utilization $max_utilization_repair
 
-    # Delay the scan input of chain 0
-    # scan_in[0] reaches its first flop through one port buffer and misses hold
-    # at FF by a few picoseconds, so one more buffer is put in front of SI.
-    set first_flop [$block findInst {u_reg_port.request_wdata\[0\]$_DFF_P_}]
-    set scan_net [[$first_flop findITerm SI] getNet]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$scan_net getName] \
-        -buffer_name eco_scan_in_0_hold -net_name eco_scan_in_0_delayed
-
     report_eco "round 1, after the edits, before legalization"
 
 } else {

@@ -30,6 +30,7 @@ set ::clock_tree_built 1
 set sdc_in [open constraints/$mode.sdc]
 set sdc_text [read $sdc_in]
 close $sdc_in
+set driver_lines [regexp -all -inline -line {^set_driving_cell .*$} $sdc_text]
 set view_sdc $views_dir/${mode}_no_drivers.sdc
 set sdc_out [open $view_sdc w]
 puts $sdc_out [regsub -all -line {^set_driving_cell .*$} $sdc_text ""]
@@ -40,13 +41,31 @@ if {$mode eq "func"} {
 }
 
 # Write the timing model
+# write_timing_model gives the macro the area of its cells. The model
+# takes the die's area instead, which is what the macro occupies.
 if {$mode eq "func"} {
-    write_timing_model -library_name lakebed_det_$corner $views_dir/lakebed_det_$corner.lib
-    puts "views: wrote $views_dir/lakebed_det_$corner.lib"
+    set lib_file $views_dir/lakebed_det_$corner.lib
+    write_timing_model -library_name lakebed_det_$corner $lib_file
+    set die [ord::get_die_area]
+    set die_area [format %.3f [expr {([lindex $die 2] - [lindex $die 0]) * ([lindex $die 3] - [lindex $die 1])}]]
+    set lib_in [open $lib_file]
+    set lib_text [read $lib_in]
+    close $lib_in
+    if {[regsub {(cell \("lakebed_det"\) \{\s*area :) [0-9.]+} $lib_text "\\1 $die_area" lib_text] != 1} {
+        utl::error FLW 100 "no cell area in $lib_file"
+    }
+    set lib_out [open $lib_file w]
+    puts -nonewline $lib_out $lib_text
+    close $lib_out
+    puts "views: wrote $lib_file, area $die_area um2"
 }
 
 # Write the abstract and the resolved SDC once
+# The resolved SDC keeps the input drivers of the block's sign-off.
 if {$corner eq "ss"} {
+    foreach line $driver_lines {
+        eval $line
+    }
     write_sdc -no_timestamp $views_dir/lakebed_det_$mode.sdc
     puts "views: wrote $views_dir/lakebed_det_$mode.sdc"
 }
