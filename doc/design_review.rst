@@ -2,8 +2,9 @@ Lakebed-DET design review
 =========================
 
 The plan was reviewed against the requirements before design work, and again
-later by reading the plan for reset and crossing cases. Each row below is a
-fault that was shown with a concrete case. The fix is the one in the
+later by reading the plan for reset and crossing cases. R13 was found in
+the results of the flow. Each row below is a fault that was shown with a
+concrete case. The fix is the one in the
 specification, and the last column names the bench run (``test=NAME``), the
 flow check or the run record that covers it.
 
@@ -127,6 +128,18 @@ flow check or the run record that covers it.
        the reset and acknowledged only when done.
      - ``test=reset_channel``: ``rst_n`` in each cycle of a register write
        and read.
+
+   * - R13
+     - minor
+     - The ECO stage's hold buffer for ``scan_in[0]`` was put on the
+       ``SI`` net of ``request_wdata[0]``, found by name as the head of
+       chain 0. With the chains stitched by location, that net is the
+       functional output of ``request_address[9]``, so the buffer delayed a
+       functional net.
+     - The edit is removed. ``scan_in[0]`` has the flow's own hold buffer,
+       and the ECO's second round repairs hold with a 12 ps margin.
+     - The ECO run record, section Chain-0 buffer removed, and the cell
+       breakdown's run record.
 
 Found to hold: the 12-bit modulo comparison, the 32-bit decision word and the
 bank accesses per cycle, the trellis indexing and the traceback step, the

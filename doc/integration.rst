@@ -34,8 +34,8 @@ Hand-off views
      - Timing models of functional mode at SS (0.63 V, 100 C), TT (0.70 V,
        25 C) and FF (0.77 V, 0 C). Times are in ps and capacitances in fF.
        The models leave out the input driving cells, because your timing
-       adds the driver of each input. Their ``area`` (11,188 um2) is not the
-       die area, so take the size from the LEF.
+       adds the driver of each input. Their ``area`` is the die's,
+       21,522.996 um2.
    * - ``lakebed_det.v``
      - Scan-inserted gate-level netlist with the ASAP7 cells and the six
        fakeram instances. The scan ports are ``scan_en``, ``scan_in[7:0]``
@@ -48,9 +48,10 @@ Hand-off views
    * - ``lakebed_det_func.sdc``, ``lakebed_det_shift.sdc``
      - The block's constraints of functional and scan-shift mode as OpenSTA
        resolved them. The port delays refer to internal register clock pins
-       (``-reference_pin``), which stand for the mean clock arrival, and the
-       driving cells are left out. Use them to time the block alone with its
-       netlist and SPEF, not as constraints of your top level.
+       (``-reference_pin``), which stand for the mean clock arrival, and each
+       input has the sign-off's ``BUFx2_ASAP7_75t_R`` as its driving cell.
+       Use them to time the block alone with its netlist and SPEF, not as
+       constraints of your top level.
    * - ``lakebed_det.gds``
      - Layout with a database unit of 0.25 nm and the top cell
        ``lakebed_det``. The standard cells are instances of the ASAP7
@@ -137,6 +138,11 @@ run from west to east in the order ``reg_clk`` (x = 4.764), ``reg_rst_n``,
 ``reg_req``, ``reg_write``, ``reg_addr[0]`` to ``[10]``, ``reg_wdata[0]`` to
 ``[31]``, ``reg_ack`` and ``reg_rdata[0]`` to ``[31]``, followed by
 ``rdb_out``.
+
+The bus pins are centred at x = 100.57 um, 1.63 um east of the midpoint
+between the north macros, because the floorplan script adds the core's left
+edge once too often where it centres them. They stay clear of every macro,
+and the positions in the table are those of the LEF.
 
 Clocks and resets
 -----------------
@@ -298,6 +304,16 @@ only.
 
 Timing margin
 -------------
+
+``make signoff`` places the timing models and the abstract in a small top
+with the drivers and loads of the limits, and compares the worst boundary
+slack of each port group with the flat block on its extracted database
+(``scripts/top_timing.sh``, the run record Views timed in a top). The
+models read setup at SS and hold at FF up to 20 ps better than the flat
+block, because they carry no derates. The script fails on a difference
+above 44 ps at SS or 25 ps at FF. Your top can therefore read the block's
+boundary a little optimistically from the models. Time the block's ports
+flat with its netlist and SPEF before tape-out.
 
 The sign-off of this build gave +7.3 ps of setup slack at SS and +11.3 ps of
 hold slack at FF inside the block (``runs/signoff.csv``). Flat timing of an

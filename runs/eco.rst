@@ -353,3 +353,58 @@ whole sign-off run on the trial's GDS ended SIGNOFF PASS with 29 checks.
 
 The worst hold paths are now scan paths inside the traceback's reorder
 buffer (``u_traceback.reorder_odd`` to ``reorder_even``), at 11.3 to 11.6 ps.
+
+Chain-0 buffer removed
+----------------------
+
+The cell breakdown (the run record Cell breakdown at TAPS 4) found the
+first round's ``eco_scan_in_0_hold`` on the net of
+``u_reg_port.request_address[9]``, which drives ``request_wdata[0]/SI``
+and a functional buffer. The edit took the net on the ``SI`` pin of
+``request_wdata[0]``, by name, as the head of chain 0. The chains are
+stitched by location, and in this build ``scan_in[0]`` reaches
+``request_address[9]`` first, through the flow's own hold buffer
+(``hold16074``). The edit therefore delayed a functional net and not the
+scan input. It was removed, since the second round repairs any hold miss
+with its 12 ps margin.
+
+The ECO stages ran again from ``6_final.odb`` on a copy of the signed-off
+build (``make signoff THREADS=8 SIGNOFF_ARGS="-j 6"`` on a checkout of
+``d8be7ce`` with the new ``flow/eco.tcl``):
+
+.. code-block:: none
+
+   eco: round 1, after the edits, before legalization, setup WNS 10.2 ps, TNS 0.0 ps at SS, hold WNS 5.8 ps at FF, 0 slew misses
+   final: setup WNS -1.4 ps, TNS -2.2 ps at SS, hold WNS -2.8 ps at FF      (first round, extracted)
+   eco: round 2, after the repairs, before legalization, setup WNS 7.0 ps, TNS 0.0 ps at SS, hold WNS 12.0 ps at FF, 0 slew misses
+   eco: 0 DRC violations left by the router
+   final: setup WNS 7.3 ps, TNS 0.0 ps at SS, hold WNS 11.3 ps at FF
+   SIGNOFF PASS lakebed_det: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table:: Sign-off's figures
+   :header-rows: 1
+
+   * - Figure
+     - With the buffer
+     - Without
+   * - Setup slack at SS (ps)
+     - +7.3
+     - +7.3
+   * - Hold slack at FF (ps)
+     - +11.3
+     - +11.3
+   * - Placed cells
+     - 67,750
+     - 67,748
+   * - Cell area (um2)
+     - 8,436.7
+     - 8,436.6
+   * - Power at TT (mW)
+     - 54.71
+     - 54.71
+
+The ``record`` check compared the run's figures with ``runs/signoff.csv``
+and passed. The same run wrote the views with the new ``flow/views.tcl``,
+whose models give the die's area (21,522.996 um2) and whose resolved SDC
+keeps the input drivers. ``top_timing`` and ``lef_check`` from ``2228ee4``
+passed on them.

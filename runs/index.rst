@@ -314,3 +314,13 @@ OpenROAD, with the utilization of the core in parentheses.
      - not run
      - not run
      - 11,329 (57%)
+   * - ECO without the chain-0 buffer, trial on a copy of the ``f881822``
+       build, with a whole sign-off
+     - ECO, section Chain-0 buffer removed
+     - sign-off, SIGNOFF PASS, 29 checks passed
+     - +7.3
+     - 0.0
+     - +11.3
+     - none reported
+     - 0
+     - 11,329 (57%)
