@@ -505,10 +505,11 @@ Sizes and margins
 
 The planned size at ``TAPS`` = 4 is about 68,000 placed standard cells of
 8,440 um2 and six macros of 2,809.0 um2 in the frozen core of 19,998.5 um2,
-which they fill to 57% with the tap cells. The placed size follows from the run record Cell breakdown at TAPS 4
-(``make cell_breakdown`` on the signed-off build). Sign-off counts 67,750 placed
-cells of 8,436.7 um2, without the 2,850 tap cells, the fillers and the
-macros (2,809.0 um2).
+which they fill to 57% with the tap cells. The placed size follows from
+the run record Cell breakdown at TAPS 4 (``make cell_breakdown`` on the
+build of ``f881822``). Sign-off counts 67,750 placed cells of 8,436.7 um2
+there, without the 2,850 tap cells, the fillers and the macros
+(2,809.0 um2).
 
 .. list-table:: Cells by unit, macros aside
    :header-rows: 1
