@@ -514,7 +514,9 @@ build that net is the ``QN`` net of ``u_reg_port.request_address[9]``, the
 head of chain 0, which also drives its functional load (``place13603``). The
 buffer therefore sits on a shift path between two flops and in front of the
 functional load, not after ``scan_in[0]`` as the ECO comment says. Sign-off
-passes with it, and the rule counts it in ``det_reg_port``.
+passes with it, and the rule counts it in ``det_reg_port``. It is a fault of
+the ECO script (review finding R13). The edit was removed, and the ECO run
+record, section Chain-0 buffer removed, gives the trial without it.
 
 Not checked
 -----------
