@@ -2,7 +2,7 @@ name,figure,value
 lakebed_det,bench_symbols_per_cycle,1
 lakebed_det,bench_window_end_ns,4148.87
 lakebed_det,bench_window_start_ns,2926.17
-lakebed_det,cell_area_um2,8436.73
+lakebed_det,cell_area_um2,8436.59
 lakebed_det,core_area_um2,19998.5
 lakebed_det,die_area_um2,21523
 lakebed_det,excepted_endpoints,1072
@@ -10,8 +10,8 @@ lakebed_det,exceptions,14
 lakebed_det,hold_slack_ns,0.011344
 lakebed_det,max_delays_ns,1.0666
 lakebed_det,period_ns,1.0666
-lakebed_det,power_mw,54.7125
-lakebed_det,setup_slack_ns,0.007325
+lakebed_det,power_mw,54.7115
+lakebed_det,setup_slack_ns,0.007329
 lakebed_det,synth_cells,65955
 lakebed_det,timed_endpoints,20564
-lakebed_det,wire_length_um,472471
+lakebed_det,wire_length_um,472464
