@@ -2,15 +2,14 @@ Lakebed-DET integration
 =======================
 
 ``lakebed_det`` is delivered as a hard macro of 181.17 x 118.80 um that
-contains its own power grid up to M7, six SRAMs and 67,750 standard cells. You
+contains its own power grid up to M7, six SRAMs and 67,748 standard cells. You
 place it, feed its M7 supply straps from your M8 straps, drive its two clocks
 and meet its port budgets. The ports and registers are described in the
 Lakebed-DET interface, and the behaviour in the Lakebed-DET specification.
 
-The views and figures below belong to the signed-off build, which ``make
-signoff`` made from an empty build folder on commit ``f881822`` and which
-passed sign-off again at ``aedd98a`` (the run record Sign-off from an empty
-build folder at f881822).
+The views and figures below belong to release 1.0, the build that ``make
+signoff`` made from an empty build folder on a clean checkout of commit
+``4a591c9`` (the run record Release 1.0).
 
 Hand-off views
 --------------
@@ -262,7 +261,7 @@ which ``scripts/power_sources.py`` generates from the final DEF.
 With the workload's power at TT, 1.2 mW on each decision bank and 2 mW on
 each seed bank, the drop was 1.16% on ``VDD`` (8.15 mV, at decision bank 0)
 and 1.33% on ``VSS`` (9.31 mV, at decision bank 2), against a limit of 3%
-(the run record Sign-off on a clean checkout of 509811e). The figures are
+(the run record Release 1.0). The figures are
 estimates, because the SRAM power is the specification's figure and not a
 measured one. A sparser grid over the block needs a new drop analysis. Your
 own drop adds to the block's, so the 3% budget is shared between the two
@@ -276,7 +275,7 @@ parasitics, from the testbench's full-load, half-load and idle runs. They
 count the standard cells and leave out the 288 pass-through flops, which
 take another 0.61 mW in each run.
 
-.. list-table:: Standard-cell power at TT (the run record Sign-off from an empty build folder at f881822, section Again with the bench of b0af74c)
+.. list-table:: Standard-cell power at TT (the run record Release 1.0)
    :header-rows: 1
 
    * - Run
@@ -284,15 +283,15 @@ take another 0.61 mW in each run.
      - Against full load
      - Limit
    * - Full load, one symbol each cycle
-     - 29.567
+     - 29.566
      - 100%
      -
    * - Half load, valid every other cycle
-     - 16.285
+     - 16.284
      - 55.1%
      - 60%
    * - Idle, clock running
-     - 1.584
+     - 1.583
      - 5.4%
      - 12%
 

@@ -324,3 +324,14 @@ OpenROAD, with the utilization of the core in parentheses.
      - none reported
      - 0
      - 11,329 (57%)
+   * - Release 1.0: ``make signoff`` on a clean checkout of ``4a591c9``
+       with an empty build folder, then ``--release`` from ``f7bc803``
+     - Release 1.0
+     - sign-off, SIGNOFF PASS, 28 checks passed, every script passed;
+       ``--release`` 29 checks passed
+     - +7.3
+     - 0.0
+     - +11.3
+     - none reported
+     - 0
+     - 11,329 (57%)
