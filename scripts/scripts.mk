@@ -15,7 +15,7 @@ PYTHON ?= /usr/bin/python3
 .PHONY: clock_slew clock_slew-negative scan_shift scan_shift-negative scripts-force
 .PHONY: power_sources power_sources-negative bus_slew bus_slew-negative
 .PHONY: cell_breakdown cell_breakdown-negative cell_breakdown-hierarchy cell_breakdown-hierarchy-negative
-.PHONY: top_timing top_timing-negative lef_check lef_check-negative
+.PHONY: top_timing top_timing-negative lef_check lef_check-negative layout_compare layout_compare-negative
 
 scripts: power_sources vt_share power_ratio clock_slew scan_shift bus_slew top_timing lef_check
 scripts-negative: power_sources-negative vt_share-negative power_ratio-negative clock_slew-negative \
@@ -310,4 +310,36 @@ lef_check-negative:
 	else \
 	  tail -3 $(LEF_CHECK_DIR)/negative.log; \
 	  echo "lef_check-negative: FAIL, the check did not name both faults"; exit 1; \
+	fi
+
+# Final layout against release 1.0
+# The GDS carries the date it was streamed, so it is compared by a digest
+# with its dates zeroed. The DEF carries none.
+SCRIPTS_GDS ?= build/flow/7_eco.gds
+LAYOUT_REFERENCE = runs/layout_1_0.sha256
+LAYOUT_DIR = build/scripts/layout_compare
+LAYOUT_RUN = LAYOUT_REFERENCE=$(LAYOUT_REFERENCE) PYTHON=$(PYTHON) scripts/layout_compare.sh
+
+layout_compare:
+	$(LAYOUT_RUN) $(SCRIPTS_DEF) $(SCRIPTS_GDS)
+
+# A DEF with one cell moved by 1 nm and a GDS with one coordinate moved by
+# one database unit must both fail.
+layout_compare-negative:
+	mkdir -p $(LAYOUT_DIR)
+	test -f $(SCRIPTS_DEF) && test -f $(SCRIPTS_GDS) || { echo "layout_compare-negative: FAIL, no DEF or GDS"; exit 1; }
+	awk '!done && match($$0, /PLACED \( [0-9]+ /) { x = substr($$0, RSTART + 9, RLENGTH - 10); \
+	  $$0 = substr($$0, 1, RSTART + 8) (x + 1) substr($$0, RSTART + RLENGTH - 1); done = 1 } { print }' \
+	  $(SCRIPTS_DEF) > $(LAYOUT_DIR)/negative.def
+	$(PYTHON) scripts/gds_digest.py --nudge $(LAYOUT_DIR)/negative.gds $(SCRIPTS_GDS)
+	@if $(LAYOUT_RUN) $(LAYOUT_DIR)/negative.def $(SCRIPTS_GDS) > $(LAYOUT_DIR)/negative_def.log 2>&1; then \
+	  echo "layout_compare-negative: FAIL, the comparison accepted a changed DEF"; exit 1; \
+	elif ! grep "^layout_compare: FAIL, the DEF" $(LAYOUT_DIR)/negative_def.log; then \
+	  tail -2 $(LAYOUT_DIR)/negative_def.log; echo "layout_compare-negative: FAIL, no DEF finding"; exit 1; \
+	elif $(LAYOUT_RUN) $(SCRIPTS_DEF) $(LAYOUT_DIR)/negative.gds > $(LAYOUT_DIR)/negative_gds.log 2>&1; then \
+	  echo "layout_compare-negative: FAIL, the comparison accepted a changed GDS"; exit 1; \
+	elif ! grep "^layout_compare: FAIL, the GDS" $(LAYOUT_DIR)/negative_gds.log; then \
+	  tail -2 $(LAYOUT_DIR)/negative_gds.log; echo "layout_compare-negative: FAIL, no GDS finding"; exit 1; \
+	else \
+	  echo "layout_compare-negative: PASS, the comparison rejected a changed DEF and a changed GDS"; \
 	fi
