@@ -55,6 +55,13 @@ set port_pin_pitch 0.384
 set bus_pin_pitch 0.576
 set pin_group_gap 1.536
 
+# The abstract's obstructions are opened around each signal pin by this
+# much on M4 and M5. An obstruction counts as wide metal (USEMINSPACING OBS
+# OFF), and wide metal needs 0.072 um on both layers, more than the 0.024
+# minimum spacing, the 0.025 end-of-line spacing, the 0.048 end-of-line
+# keep-out and the 0.04 corner spacing.
+set pin_cutout_spacing 0.072
+
 # Pass-through regions
 set passthru_band_height 2.16
 set passthru_band_extra 2.0

@@ -71,5 +71,6 @@ if {$corner eq "ss"} {
 }
 if {$corner eq "ss" && $mode eq "func"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/lakebed_det.lef
+    source flow/abstract_pins.tcl
     puts "views: wrote $views_dir/lakebed_det.lef"
 }

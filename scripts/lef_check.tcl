@@ -162,41 +162,84 @@ foreach shape [concat $obstructions {*}[lmap info [dict values $pins] {dict get 
     }
 }
 
+# Grow each signal pin by the cut-out spacing inside the die
+# Coordinates are taken in nanometres from here on, so that the edges of the
+# cut-outs and of the obstructions compare exactly.
+proc nm {value} {
+    return [expr {round($value * 1000)}]
+}
+set spacing [nm $pin_cutout_spacing]
+set die_x [nm $width]
+set die_y [nm $height]
+set cutouts {}
+dict for {name info} $pins {
+    if {[dict get $info use] ne "SIGNAL"} {
+        continue
+    }
+    foreach shape [dict get $info shapes] {
+        lassign $shape layer x1 y1 x2 y2
+        dict lappend cutouts $layer [list $name \
+            [expr {max(0, [nm $x1] - $spacing)}] [expr {max(0, [nm $y1] - $spacing)}] \
+            [expr {min($die_x, [nm $x2] + $spacing)}] [expr {min($die_y, [nm $y2] + $spacing)}]]
+    }
+}
+
 # Check the obstructions up to the top routing layer
-# A strip between two obstruction edges is covered when the y intervals of
-# the obstructions across it join from the bottom to the top of the die.
+# A strip between two rectangle edges is covered when the y intervals of the
+# obstructions and cut-outs across it join from the bottom to the top of the
+# die. No obstruction may then reach into a cut-out, so that the open area
+# is exactly the cut-outs.
 set top_index [string range $max_routing_layer 1 end]
+set open_pins 0
 for {set index 1} {$index <= $top_index} {incr index} {
+    set layer M$index
     set rectangles {}
     foreach shape $obstructions {
-        if {[lindex $shape 0] eq "M$index"} {
-            lappend rectangles [lrange $shape 1 end]
+        if {[lindex $shape 0] eq $layer} {
+            lappend rectangles [lmap value [lrange $shape 1 end] {nm $value}]
         }
     }
-    set edges [list 0 $width]
-    foreach rectangle $rectangles {
+    set layer_cutouts {}
+    if {[dict exists $cutouts $layer]} {
+        set layer_cutouts [dict get $cutouts $layer]
+    }
+    set edges [list 0 $die_x]
+    foreach rectangle [concat $rectangles [lmap cutout $layer_cutouts {lrange $cutout 1 end}]] {
         lappend edges [lindex $rectangle 0] [lindex $rectangle 2]
     }
-    set edges [lsort -real -unique $edges]
+    set edges [lsort -integer -unique $edges]
+    set sorted [lsort -integer -index 1 [concat $rectangles [lmap cutout $layer_cutouts {lrange $cutout 1 end}]]]
     set covered 1
     foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
-        if {$left < 0 || $right > $width} {
+        if {$left < 0 || $right > $die_x} {
             continue
         }
         set reach 0
-        foreach rectangle [lsort -real -index 1 $rectangles] {
+        foreach rectangle $sorted {
             lassign $rectangle x1 y1 x2 y2
             if {$x1 <= $left && $x2 >= $right && $y1 <= $reach} {
                 set reach [expr {max($reach, $y2)}]
             }
         }
-        if {$reach < $height} {
+        if {$reach < $die_y} {
             set covered 0
         }
     }
     if {!$covered} {
-        puts "lef_check: FAIL, the M$index obstructions leave part of the die open"
+        puts "lef_check: FAIL, the $layer obstructions leave part of the die open beyond the pin cut-outs"
         incr errors
+    }
+    foreach cutout $layer_cutouts {
+        lassign $cutout name cx1 cy1 cx2 cy2
+        foreach rectangle $rectangles {
+            lassign $rectangle x1 y1 x2 y2
+            if {$x1 < $cx2 && $x2 > $cx1 && $y1 < $cy2 && $y2 > $cy1} {
+                puts "lef_check: FAIL, $name is buried, the $layer obstruction ([lmap value $rectangle {expr {$value / 1000.0}}]) reaches into its cut-out"
+                incr errors
+                break
+            }
+        }
+        incr open_pins
     }
 }
 
@@ -204,4 +247,4 @@ if {$errors > 0} {
     puts "lef_check: FAIL, $errors faults in $lef"
     exit 1
 }
-puts "lef_check: PASS, $placed signal pins on their edges, layers and tracks, M1 to $max_routing_layer obstructed over the die, supplies on $top_supply_layer only"
+puts "lef_check: PASS, $placed signal pins on their edges, layers and tracks, $open_pins pin cut-outs of $pin_cutout_spacing um, M1 to $max_routing_layer obstructed over the rest of the die, supplies on $top_supply_layer only"

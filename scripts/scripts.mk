@@ -292,22 +292,27 @@ lef_check:
 	LEF_FILE=$(SCRIPTS_VIEWS)/lakebed_det.lef $(LEF_CHECK_RUN) 2>&1 | tee $(LEF_CHECK_DIR)/lef_check.log
 	@grep -q "^lef_check: PASS" $(LEF_CHECK_DIR)/lef_check.log
 
-# A copy with smp_valid moved half a track and the M6 obstruction removed
-# must fail on both.
+# A copy with smp_valid moved half a track, the M6 obstruction removed and
+# rdb_in[0] buried under an M5 obstruction of its own shape must fail on all
+# three.
 lef_check-negative:
 	mkdir -p $(LEF_CHECK_DIR)
 	test -f $(SCRIPTS_VIEWS)/lakebed_det.lef || { echo "lef_check-negative: FAIL, no LEF"; exit 1; }
 	awk '/^  PIN smp_valid$$/ { moving = 1 } \
 	  moving && $$1 == "RECT" { $$3 += 0.024; $$5 += 0.024; moving = 0 } \
+	  /^  PIN rdb_in\[0\]$$/ { burying = 1 } \
+	  burying && $$1 == "RECT" { buried = $$0; burying = 0 } \
 	  /^  OBS/ { blocked = 1 } \
 	  blocked && /LAYER M6 ;/ { skip = 2 } \
-	  skip > 0 { skip--; next } { print }' $(SCRIPTS_VIEWS)/lakebed_det.lef > $(LEF_CHECK_DIR)/negative.lef
+	  skip > 0 { skip--; next } { print } \
+	  blocked && /LAYER M5 ;/ { print buried }' $(SCRIPTS_VIEWS)/lakebed_det.lef > $(LEF_CHECK_DIR)/negative.lef
 	@if LEF_FILE=$(LEF_CHECK_DIR)/negative.lef $(LEF_CHECK_RUN) > $(LEF_CHECK_DIR)/negative.log 2>&1; then \
-	  echo "lef_check-negative: FAIL, the check passed a pin off its track and no M6 obstruction"; exit 1; \
+	  echo "lef_check-negative: FAIL, the check passed a pin off its track, no M6 obstruction and a buried pin"; exit 1; \
 	elif grep "^lef_check: FAIL, smp_valid .* is not on the west edge on a M4 track" $(LEF_CHECK_DIR)/negative.log && \
-	    grep "^lef_check: FAIL, the M6 obstructions leave part of the die open" $(LEF_CHECK_DIR)/negative.log; then \
-	  echo "lef_check-negative: PASS, the check failed the pin off its track and the missing M6 obstruction"; \
+	    grep "^lef_check: FAIL, the M6 obstructions leave part of the die open" $(LEF_CHECK_DIR)/negative.log && \
+	    grep "^lef_check: FAIL, rdb_in\[0\] is buried" $(LEF_CHECK_DIR)/negative.log; then \
+	  echo "lef_check-negative: PASS, the check failed the pin off its track, the missing M6 obstruction and the buried pin"; \
 	else \
 	  tail -3 $(LEF_CHECK_DIR)/negative.log; \
-	  echo "lef_check-negative: FAIL, the check did not name both faults"; exit 1; \
+	  echo "lef_check-negative: FAIL, the check did not name the three faults"; exit 1; \
 	fi
