@@ -15,11 +15,11 @@ PYTHON ?= /usr/bin/python3
 .PHONY: clock_slew clock_slew-negative scan_shift scan_shift-negative scripts-force
 .PHONY: power_sources power_sources-negative bus_slew bus_slew-negative
 .PHONY: cell_breakdown cell_breakdown-negative cell_breakdown-hierarchy cell_breakdown-hierarchy-negative
-.PHONY: top_timing top_timing-negative lef_check lef_check-negative
+.PHONY: top_timing top_timing-negative lef_check lef_check-negative top_route top_route-negative
 
-scripts: power_sources vt_share power_ratio clock_slew scan_shift bus_slew top_timing lef_check
+scripts: power_sources vt_share power_ratio clock_slew scan_shift bus_slew top_timing lef_check top_route
 scripts-negative: power_sources-negative vt_share-negative power_ratio-negative clock_slew-negative \
-	scan_shift-negative bus_slew-negative top_timing-negative lef_check-negative
+	scan_shift-negative bus_slew-negative top_timing-negative lef_check-negative top_route-negative
 
 # Inputs of each run
 # The database and netlist are never prerequisites, because the Makefile has
@@ -315,4 +315,49 @@ lef_check-negative:
 	else \
 	  tail -3 $(LEF_CHECK_DIR)/negative.log; \
 	  echo "lef_check-negative: FAIL, the check did not name the three faults"; exit 1; \
+	fi
+
+# Abstract routed in a top
+TOP_ROUTE_DIR = build/scripts/top_route
+TOP_ROUTE_RUN = FLOW_HOME=$(FLOW_HOME) THREADS=$(SCRIPTS_THREADS) scripts/top_route.sh
+
+top_route:
+	mkdir -p $(TOP_ROUTE_DIR)
+	ROUTE_LEF=$(SCRIPTS_VIEWS)/lakebed_det.lef RUN_DIR=$(TOP_ROUTE_DIR) $(TOP_ROUTE_RUN) 2>&1 | tee $(TOP_ROUTE_DIR)/top_route.log
+	@grep -q "^top_route: PASS" $(TOP_ROUTE_DIR)/top_route.log
+
+# A copy of the abstract with the cut-out of rdb_in[0] obstructed again on M5
+# must fail on that pin or its net. The routed top of top_route with the
+# driver of rdb_in[0] moved 1 um west must fail on its net.
+top_route-negative:
+	mkdir -p $(TOP_ROUTE_DIR)/negative
+	test -f $(SCRIPTS_VIEWS)/lakebed_det.lef || { echo "top_route-negative: FAIL, no LEF"; exit 1; }
+	awk '/^  PIN rdb_in\[0\]$$/ { burying = 1 } \
+	  burying && $$1 == "RECT" { buried = sprintf("     RECT  %.3f %.3f %.3f %s ;", $$2 - 0.072, $$3 - 0.072, $$4 + 0.072, $$5); burying = 0 } \
+	  /^  OBS/ { blocked = 1 } { print } \
+	  blocked && /LAYER M5 ;/ { print buried }' $(SCRIPTS_VIEWS)/lakebed_det.lef > $(TOP_ROUTE_DIR)/negative/lakebed_det.lef
+	@if ROUTE_LEF=$(TOP_ROUTE_DIR)/negative/lakebed_det.lef RUN_DIR=$(TOP_ROUTE_DIR)/negative $(TOP_ROUTE_RUN) \
+	    > $(TOP_ROUTE_DIR)/negative.log 2>&1; then \
+	  echo "top_route-negative: FAIL, the top routed to a buried pin"; exit 1; \
+	elif grep "^top_route: FAIL, .*\(u_block/rdb_in\[0\]\|net rdb_in_0_ \)" $(TOP_ROUTE_DIR)/negative.log; then \
+	  echo "top_route-negative: PASS, the top failed on the buried pin rdb_in[0]"; \
+	else \
+	  tail -3 $(TOP_ROUTE_DIR)/negative.log; \
+	  echo "top_route-negative: FAIL, the top did not name the buried pin"; exit 1; \
+	fi
+	test -f $(TOP_ROUTE_DIR)/lakebed_top.odb || { echo "top_route-negative: FAIL, no routed top, run top_route first"; exit 1; }
+	{ echo "source flow/settings.tcl"; \
+	  echo "read_db $(TOP_ROUTE_DIR)/lakebed_top.odb"; \
+	  echo "set cell [[ord::get_db_block] findInst driver_rdb_in_0_]"; \
+	  echo "lassign [\$$cell getLocation] x y"; \
+	  echo "\$$cell setLocation [expr {\$$x - 1000}] \$$y"; \
+	  echo "source scripts/top_route_check.tcl"; } > $(TOP_ROUTE_DIR)/negative/moved_driver.tcl
+	@if RUN_DIR=$(TOP_ROUTE_DIR) FLOW_HOME=$(FLOW_HOME) THREADS=1 $(SCRIPTS_RUN) $(TOP_ROUTE_DIR)/negative/moved_driver.tcl \
+	    > $(TOP_ROUTE_DIR)/negative/moved_driver.log 2>&1; then \
+	  echo "top_route-negative: FAIL, the check passed a driver moved off its wire"; exit 1; \
+	elif grep "^top_route: FAIL, net rdb_in_0_ is open" $(TOP_ROUTE_DIR)/negative/moved_driver.log; then \
+	  echo "top_route-negative: PASS, the check failed the net of the moved driver"; \
+	else \
+	  tail -3 $(TOP_ROUTE_DIR)/negative/moved_driver.log; \
+	  echo "top_route-negative: FAIL, the check stopped before tracing the nets"; exit 1; \
 	fi

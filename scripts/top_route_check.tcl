@@ -1,0 +1,184 @@
+# Routed top checks
+
+set top [ord::get_db_block]
+set run_dir $::env(RUN_DIR)
+set errors 0
+
+# Check that every signal pin of the block has its cell
+set block [$top findInst u_block]
+set pins 0
+foreach iterm [$block getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+        puts "top_route: FAIL, u_block/[[$iterm getMTerm] getName] has no net to its own cell"
+        incr errors
+        continue
+    }
+    incr pins
+}
+if {$pins == 0} {
+    puts "top_route: FAIL, no signal pin of u_block is connected"
+    incr errors
+}
+
+# Count the router's markers
+set report $run_dir/route_drc.rpt
+set category [$top findMarkerCategory DRC]
+if {![file exists $report] || $category eq "NULL"} {
+    puts "top_route: FAIL, no DRC report $report or no DRC markers in the database"
+    exit 1
+}
+set report_in [open $report]
+set report_markers [regexp -all -line {^\s*violation type:} [read $report_in]]
+close $report_in
+set markers [$category getMarkerCount]
+if {$markers != 0 || $report_markers != 0} {
+    puts "top_route: FAIL, $markers DRC markers in the database and $report_markers in $report"
+    incr errors
+}
+
+# Join touching shapes of one net
+# A via is one shape on all of its layers, and each pin of a cell one shape
+# on all of its rectangles. Shapes are {owner layer x1 y1 x2 y2}.
+proc find {parents item} {
+    while {[dict get $parents $item] != $item} {
+        set item [dict get $parents $item]
+    }
+    return $item
+}
+
+proc net_pieces {shapes} {
+    set parents {}
+    foreach shape $shapes {
+        dict set parents [lindex $shape 0] [lindex $shape 0]
+    }
+    set count [llength $shapes]
+    for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $shapes $i] owner layer x1 y1 x2 y2
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            lassign [lindex $shapes $j] other other_layer ox1 oy1 ox2 oy2
+            if {$layer eq $other_layer && $x1 <= $ox2 && $ox1 <= $x2 && $y1 <= $oy2 && $oy1 <= $y2} {
+                dict set parents [find $parents $owner] [find $parents $other]
+            }
+        }
+    }
+    set pieces {}
+    foreach owner [dict keys $parents] {
+        dict lappend pieces [find $parents $owner] $owner
+    }
+    return [dict values $pieces]
+}
+
+proc via_boxes {via x y} {
+    set outline [$via getBBox]
+    set dx [expr {$x - [$outline xMin]}]
+    set dy [expr {$y - [$outline yMin]}]
+    set boxes {}
+    foreach box [$via getBoxes] {
+        lappend boxes [list [[$box getTechLayer] getName] \
+            [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+            [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+    }
+    return $boxes
+}
+
+# Read the block's obstructions in the top
+# The router takes an obstruction that overlaps a pin of the block as part of
+# that pin, so a wire through it is no marker. Each wire is therefore held to
+# the abstract's spacing from the obstructions here.
+set block_x [lindex [$block getOrigin] 0]
+set block_y [lindex [$block getOrigin] 1]
+set clearance [expr {round($pin_cutout_spacing * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set obstructions {}
+foreach box [[$block getMaster] getObstructions] {
+    dict lappend obstructions [[$box getTechLayer] getName] [list \
+        [expr {[$box xMin] + $block_x}] [expr {[$box yMin] + $block_y}] \
+        [expr {[$box xMax] + $block_x}] [expr {[$box yMax] + $block_y}]]
+}
+if {[dict size $obstructions] == 0} {
+    puts "top_route: FAIL, u_block has no obstructions"
+    exit 1
+}
+
+proc too_close {layer x1 y1 x2 y2} {
+    upvar obstructions obstructions clearance clearance
+    if {![dict exists $obstructions $layer]} {
+        return 0
+    }
+    foreach box [dict get $obstructions $layer] {
+        lassign $box ox1 oy1 ox2 oy2
+        if {$x1 - $clearance < $ox2 && $x2 + $clearance > $ox1 && $y1 - $clearance < $oy2 && $y2 + $clearance > $oy1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Check that each net's wire and pins form one piece
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set connected 0
+foreach net [$top getNets] {
+    set shapes {}
+    foreach iterm [$net getITerms] {
+        set owner "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer rect
+            lappend shapes [list $owner [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        puts "top_route: FAIL, net [$net getName] has no wire"
+        incr errors
+        continue
+    }
+    set index 0
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+        while {[$path_iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            incr index
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                foreach box [via_boxes $via [$shape xMin] [$shape yMin]] {
+                    lappend shapes [list wire$index {*}$box]
+                }
+            } else {
+                lappend shapes [list wire$index [[$shape getTechLayer] getName] \
+                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    set close {}
+    foreach shape $shapes {
+        if {[string match wire* [lindex $shape 0]] && [too_close {*}[lrange $shape 1 end]]} {
+            lappend close [lindex $shape 1]
+        }
+    }
+    if {[llength $close] > 0} {
+        puts "top_route: FAIL, net [$net getName] has [llength $close] shapes within $pin_cutout_spacing um of a u_block obstruction on [lsort -unique $close]"
+        incr errors
+    }
+    set pieces [net_pieces $shapes]
+    if {[llength $pieces] != 1} {
+        set ends [lmap piece $pieces {lsearch -all -inline -not -glob $piece wire*}]
+        puts "top_route: FAIL, net [$net getName] is open, [llength $pieces] pieces, pins apart: [join [lmap end $ends {expr {$end eq {} ? {(wire only)} : [join $end { and }]}}] {, }]"
+        incr errors
+        continue
+    }
+    incr connected
+}
+
+if {$errors > 0} {
+    puts "top_route: FAIL, $errors faults in the routed top"
+    exit 1
+}
+puts "top_route: PASS, $pins signal pins of u_block reached, $connected nets in one piece each and $pin_cutout_spacing um clear of the block obstructions, $markers DRC markers"
