@@ -28,7 +28,15 @@ Hand-off views
        the south-west corner of the die. Read it after the platform's
        technology LEF (``asap7_tech_1x_201209.lef``), whose layer names it
        uses. The obstructions cover the whole die on M1 to M7 and on the Vt
-       layers, so your signals cross the block on M8 and above only.
+       layers, so your signals cross the block on M8 and above only. On M4
+       and M5 each signal pin is left open by 0.072 um around its shape,
+       the spacing that the technology asks between a wire and an
+       obstruction, and you reach it from outside the die on its own layer
+       and track. Note that the OpenROAD detailed router gives no marker
+       for a wire inside an obstruction that overlaps a pin, so hold your
+       wires 0.072 um clear of the obstructions yourself, as
+       ``scripts/top_route_check.tcl`` does. The run record Abstract routed
+       in a top routes every pin of the block this way.
    * - ``lakebed_det_ss.lib``, ``lakebed_det_tt.lib``, ``lakebed_det_ff.lib``
      - Timing models of functional mode at SS (0.63 V, 100 C), TT (0.70 V,
        25 C) and FF (0.77 V, 0 C). Times are in ps and capacitances in fF.

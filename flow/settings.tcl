@@ -58,8 +58,8 @@ set pin_group_gap 1.536
 # The abstract's obstructions are opened around each signal pin by this
 # much on M4 and M5. An obstruction counts as wide metal (USEMINSPACING OBS
 # OFF), and wide metal needs 0.072 um on both layers, more than the 0.024
-# minimum spacing, the 0.025 end-of-line spacing, the 0.048 end-of-line
-# keep-out and the 0.04 corner spacing.
+# minimum spacing, the 0.025 end-of-line spacing, the end-of-line keep-out
+# of at most 0.048 and the 0.04 corner spacing.
 set pin_cutout_spacing 0.072
 
 # Pass-through regions

@@ -335,3 +335,14 @@ OpenROAD, with the utilization of the core in parentheses.
      - none reported
      - 0
      - 11,329 (57%)
+   * - Abstract with pin cut-outs routed in a top, views of the release 1.0
+       database, scripts of ``4bbe8e1``
+     - Abstract routed in a top
+     - project scripts ``lef_check`` and ``top_route`` passed, and both
+       negative runs
+     - not timed
+     - not timed
+     - not timed
+     - none (global route of the top)
+     - 0 (top)
+     - 11,329 (57%)
