@@ -128,13 +128,35 @@ cover the cut-out of ``rdb_in[0]`` again, then reads the routed top of
    top_route: FAIL, net rdb_in_0_ is open, 2 pieces, pins apart: driver_rdb_in_0_/Y, u_block/rdb_in[0]
    top_route-negative: PASS, the check failed the net of the moved driver
 
+A third negative run, added after ``4bbe8e1``, routes the top with the
+driver of ``rdb_in[0]`` stacked on that of ``rdb_in[1]`` after
+legalization, so that their pins short on M1. It ran on the merged main
+branch, together with the first two (1 minute 54 seconds for ``top_route``
+and ``top_route-negative``):
+
+.. code-block:: none
+
+   top_route: stacked driver_rdb_in_0_ on driver_rdb_in_1_
+   top_route: FAIL, 2 DRC markers in the database and 2 in build/scripts/top_route/negative/stacked/route_drc.rpt
+   top_route-negative: PASS, the top failed on the markers of two stacked cells
+
+In its first form the clearance test held every layer to 0.072 um. In the
+stacked run the router, searching for a repair of the short, moved 31 nets
+onto M3 wires within 0.072 um of the block's M3 obstruction, which was
+flagged although M3 asks for only 0.018 um. The test now holds wires to the
+cut-out spacing on the pin layers M4 and M5, where the router ignores an
+obstruction over a pin, and to each other layer's minimum spacing
+elsewhere. The pass line of ``top_route`` became:
+
+.. code-block:: none
+
+   top_route: PASS, 416 signal pins of u_block reached, 416 nets in one piece each, 0.072 um clear of the block obstructions on M4 and M5 and minimum spacing clear on the other layers, 0 DRC markers
+
 Not checked
 -----------
 
 - The top has no power. The block's M7 supply pins and the cells' rails
   were not connected, and no M8 straps were routed over the block.
-- The marker count was not seen to fail on a bad input, because every bad
-  abstract tried routed without markers or stopped at pin access.
 - No signal was routed across the block on M8 or above.
 - Only the SS abstract of the release database was routed. ``make views``
   itself was not run, because it would rebuild the flow's stages.

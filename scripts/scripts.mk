@@ -329,7 +329,8 @@ top_route:
 
 # A copy of the abstract with the cut-out of rdb_in[0] obstructed again on M5
 # must fail on that pin or its net. The routed top of top_route with the
-# driver of rdb_in[0] moved 1 um west must fail on its net.
+# driver of rdb_in[0] moved 1 um west must fail on its net, and a top with
+# the drivers of rdb_in[0] and rdb_in[1] stacked must fail on its markers.
 top_route-negative:
 	mkdir -p $(TOP_ROUTE_DIR)/negative
 	test -f $(SCRIPTS_VIEWS)/lakebed_det.lef || { echo "top_route-negative: FAIL, no LEF"; exit 1; }
@@ -361,6 +362,15 @@ top_route-negative:
 	else \
 	  tail -3 $(TOP_ROUTE_DIR)/negative/moved_driver.log; \
 	  echo "top_route-negative: FAIL, the check stopped before tracing the nets"; exit 1; \
+	fi
+	@if TOP_ROUTE_STACK="driver_rdb_in_0_ driver_rdb_in_1_" ROUTE_LEF=$(SCRIPTS_VIEWS)/lakebed_det.lef \
+	    RUN_DIR=$(TOP_ROUTE_DIR)/negative/stacked $(TOP_ROUTE_RUN) > $(TOP_ROUTE_DIR)/negative/stacked.log 2>&1; then \
+	  echo "top_route-negative: FAIL, the top passed with two cells stacked"; exit 1; \
+	elif grep "^top_route: FAIL, [1-9][0-9]* DRC markers" $(TOP_ROUTE_DIR)/negative/stacked.log; then \
+	  echo "top_route-negative: PASS, the top failed on the markers of two stacked cells"; \
+	else \
+	  tail -3 $(TOP_ROUTE_DIR)/negative/stacked.log; \
+	  echo "top_route-negative: FAIL, the top did not count the markers of two stacked cells"; exit 1; \
 	fi
 
 # Final layout against release 1.0

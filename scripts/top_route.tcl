@@ -100,6 +100,20 @@ puts "top_route: $inputs drivers and $outputs loads of BUFx2_ASAP7_75t_R around 
 detailed_placement -max_displacement {30 10}
 check_placement
 
+# Stack one cell on another for the negative run
+# Their pins then short on M1, which the router cannot mend.
+if {[info exists ::env(TOP_ROUTE_STACK)]} {
+    lassign $::env(TOP_ROUTE_STACK) moved target
+    set moved [$top findInst $moved]
+    set target [$top findInst $target]
+    if {$moved eq "NULL" || $target eq "NULL"} {
+        fail "no cells $::env(TOP_ROUTE_STACK) to stack"
+    }
+    $moved setLocation {*}[$target getLocation]
+    $moved setPlacementStatus FIRM
+    puts "top_route: stacked [$moved getName] on [$target getName]"
+}
+
 # Route
 puts "top_route: routing $min_routing_layer to $max_routing_layer on $threads threads"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer

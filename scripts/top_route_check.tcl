@@ -88,15 +88,24 @@ proc via_boxes {via x y} {
 # Read the block's obstructions in the top
 # The router takes an obstruction that overlaps a pin of the block as part of
 # that pin, so a wire through it is no marker. Each wire is therefore held to
-# the abstract's spacing from the obstructions here.
+# the cut-out spacing from the obstructions on the pin layers, and to the
+# layer's minimum spacing on the others.
 set block_x [lindex [$block getOrigin] 0]
 set block_y [lindex [$block getOrigin] 1]
-set clearance [expr {round($pin_cutout_spacing * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set obstructions {}
+set clearances {}
 foreach box [[$block getMaster] getObstructions] {
-    dict lappend obstructions [[$box getTechLayer] getName] [list \
+    set layer [$box getTechLayer]
+    set name [$layer getName]
+    dict lappend obstructions $name [list \
         [expr {[$box xMin] + $block_x}] [expr {[$box yMin] + $block_y}] \
         [expr {[$box xMax] + $block_x}] [expr {[$box yMax] + $block_y}]]
+    if {$name in [list $pin_layer_side $pin_layer_edge]} {
+        dict set clearances $name [expr {round($pin_cutout_spacing * $dbu)}]
+    } else {
+        dict set clearances $name [$layer getSpacing]
+    }
 }
 if {[dict size $obstructions] == 0} {
     puts "top_route: FAIL, u_block has no obstructions"
@@ -104,10 +113,11 @@ if {[dict size $obstructions] == 0} {
 }
 
 proc too_close {layer x1 y1 x2 y2} {
-    upvar obstructions obstructions clearance clearance
+    upvar obstructions obstructions clearances clearances
     if {![dict exists $obstructions $layer]} {
         return 0
     }
+    set clearance [dict get $clearances $layer]
     foreach box [dict get $obstructions $layer] {
         lassign $box ox1 oy1 ox2 oy2
         if {$x1 - $clearance < $ox2 && $x2 + $clearance > $ox1 && $y1 - $clearance < $oy2 && $y2 + $clearance > $oy1} {
@@ -164,7 +174,7 @@ foreach net [$top getNets] {
         }
     }
     if {[llength $close] > 0} {
-        puts "top_route: FAIL, net [$net getName] has [llength $close] shapes within $pin_cutout_spacing um of a u_block obstruction on [lsort -unique $close]"
+        puts "top_route: FAIL, net [$net getName] has [llength $close] shapes too close to a u_block obstruction on [lsort -unique $close]"
         incr errors
     }
     set pieces [net_pieces $shapes]
@@ -181,4 +191,4 @@ if {$errors > 0} {
     puts "top_route: FAIL, $errors faults in the routed top"
     exit 1
 }
-puts "top_route: PASS, $pins signal pins of u_block reached, $connected nets in one piece each and $pin_cutout_spacing um clear of the block obstructions, $markers DRC markers"
+puts "top_route: PASS, $pins signal pins of u_block reached, $connected nets in one piece each, $pin_cutout_spacing um clear of the block obstructions on $pin_layer_side and $pin_layer_edge and minimum spacing clear on the other layers, $markers DRC markers"
