@@ -10,11 +10,17 @@ if {![file exists $odb]} {
     exit 1
 }
 
-# Take the tightest clock-path limit of the mode
+# Take the tightest clock-path limit and the input driving cell of the mode
 set limit {}
+set driving_cell {}
 foreach sdc $sdc_files {
+    if {![file readable $sdc]} {
+        puts "clock_slew: FAIL, cannot read SDC $sdc"
+        exit 1
+    }
     set channel [open $sdc]
     foreach line [split [read $channel] "\n"] {
+        regexp {^\s*set_driving_cell\s.*-lib_cell\s+(\S+)} $line -> driving_cell
         if {![regexp {^\s*set_max_transition\s.*-clock_path} $line]} {
             continue
         }
@@ -28,10 +34,6 @@ foreach sdc $sdc_files {
         }
     }
     close $channel
-}
-if {$limit eq ""} {
-    puts "clock_slew: $mode sets no clock-path slew limit"
-    exit 0
 }
 
 # Read the corner's views and the mode
@@ -71,6 +73,7 @@ if {$routed} {
 
 # Collect the tree from each clock source to the register and macro clock pins
 set pins {}
+set sinks {}
 set queue {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -83,6 +86,7 @@ for {set next 0} {$next < [llength $queue]} {incr next} {
         lappend pins $load
         set cell [get_cells -of_objects $load]
         if {[regexp {^(SDF|DFF|fakeram)} [get_property $cell ref_name]]} {
+            lappend sinks $load
             continue
         }
         foreach output [get_pins -of_objects $cell -filter "direction==output"] {
@@ -94,29 +98,98 @@ for {set next 0} {$next < [llength $queue]} {incr next} {
         }
     }
 }
-
-# Compare the slew at every tree pin with the limit
-if {[llength $pins] == 0} {
-    puts "clock_slew: FAIL, $mode at $corner finds no clock-network pins"
+if {[llength $pins] == 0 || [llength $sinks] == 0} {
+    puts "clock_slew: FAIL, $mode at $corner finds [llength $pins] clock-network pins and [llength $sinks] register or macro clock pins"
     exit 1
 }
-set worst 0
-set worst_pin ""
-set over 0
+
+# Check that every tree net carries parasitics
+tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
+set bare_nets 0
+foreach net $queue {
+    set drivers [concat [get_pins -quiet -of_objects $net -filter "direction==output"] [get_ports -quiet -of_objects $net]]
+    foreach driver $drivers {
+        if {[string first " [get_full_name $driver] " " [string map {"\n" " "} $annotation] "] >= 0} {
+            incr bare_nets
+        }
+    }
+}
+if {$bare_nets > 0} {
+    puts "clock_slew: FAIL, $mode at $corner has $bare_nets clock-tree nets without parasitics"
+    exit 1
+}
+
+# Name the net, driver, fanout and wire behind a pin
+proc describe_driver {pin} {
+    if {[sta::object_type $pin] eq "Port"} {
+        set net [get_nets [get_full_name $pin]]
+    } else {
+        set net [get_nets -of_objects $pin]
+    }
+    set fanout [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
+    set port [get_ports -quiet -of_objects $net]
+    if {$port ne ""} {
+        set driver "port [get_full_name $port] (no SDC driving cell)"
+        if {$::driving_cell ne ""} {
+            set driver "port [get_full_name $port] (SDC driving cell $::driving_cell)"
+        }
+    } else {
+        set output [get_pins -of_objects $net -filter "direction==output"]
+        set driver "[get_full_name $output] ([get_property [get_cells -of_objects $output] ref_name])"
+    }
+    set wire "wire length not reported"
+    tee -quiet -variable report [list report_wire_length -net [get_full_name $net] -detailed_route]
+    if {[regexp {wire length: ([0-9.]+)um} $report -> length]} {
+        set wire "wire $length um"
+    }
+    return "net [get_full_name $net], driven by $driver, fanout $fanout, $wire"
+}
+
+# Rank every tree pin by its slew
+set ranked {}
 foreach pin $pins {
     set slew [get_property $pin slew_max]
-    if {$slew > $worst} {
-        set worst $slew
-        set worst_pin [get_full_name $pin]
+    if {![string is double -strict $slew]} {
+        puts "clock_slew: FAIL, $mode at $corner reads no slew at [get_full_name $pin]"
+        exit 1
     }
-    if {$slew > $limit} {
+    lappend ranked [list $slew $pin]
+}
+set ranked [lsort -real -decreasing -index 0 $ranked]
+set over 0
+foreach entry $ranked {
+    if {$limit ne "" && [lindex $entry 0] > $limit} {
         incr over
     }
 }
-set summary [format "%s at %s, %d clock-tree pins, worst %.1f ps at %s, %d over the %s ps limit" \
-    $mode $corner [llength $pins] $worst $worst_pin $over $limit]
+puts "Worst clock-tree pins of $mode at $corner"
+foreach entry [lrange $ranked 0 9] {
+    lassign $entry slew pin
+    puts [format "  %6.1f ps  %s, %s" $slew [get_full_name $pin] [describe_driver $pin]]
+}
+
+# Report the worst register or macro clock pin beside it
+set sink_worst 0
+foreach pin $sinks {
+    set slew [get_property $pin slew_max]
+    if {$slew >= $sink_worst} {
+        set sink_worst $slew
+        set sink_pin $pin
+    }
+}
+puts [format "clock_slew: %s at %s, %d register and macro clock pins, worst %.1f ps at %s" \
+    $mode $corner [llength $sinks] $sink_worst [get_full_name $sink_pin]]
+
+# Judge the worst tree pin against the limit
+lassign [lindex $ranked 0] worst worst_pin
+set summary [format "%s at %s, %d clock-tree pins, worst %.1f ps at %s, %s" \
+    $mode $corner [llength $pins] $worst [get_full_name $worst_pin] [describe_driver $worst_pin]]
+if {$limit eq ""} {
+    puts "clock_slew: $summary, no limit in $mode"
+    exit 0
+}
 if {$over > 0} {
-    puts "clock_slew: FAIL, $summary"
+    puts "clock_slew: FAIL, $summary, $over over the $limit ps limit"
     exit 1
 }
-puts "clock_slew: $summary"
+puts "clock_slew: $summary, 0 over the $limit ps limit"

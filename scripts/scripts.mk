@@ -12,14 +12,14 @@ SCRIPTS_MODELS = $(wildcard tb/models/*.v)
 PYTHON ?= /usr/bin/python3
 
 .PHONY: scripts scripts-negative vt_share vt_share-negative power_ratio power_ratio-negative
-.PHONY: clock_slew clock_slew-negative scan_shift scan_shift-negative scripts-force
+.PHONY: clock_slew clock_slew-negative clock_slew-unreadable-negative scan_shift scan_shift-negative scripts-force
 .PHONY: power_sources power_sources-negative bus_slew bus_slew-negative
 .PHONY: cell_breakdown cell_breakdown-negative cell_breakdown-hierarchy cell_breakdown-hierarchy-negative
 .PHONY: top_timing top_timing-negative lef_check lef_check-negative
 
 scripts: power_sources vt_share power_ratio clock_slew scan_shift bus_slew top_timing lef_check
 scripts-negative: power_sources-negative vt_share-negative power_ratio-negative clock_slew-negative \
-	scan_shift-negative bus_slew-negative top_timing-negative lef_check-negative
+	clock_slew-unreadable-negative scan_shift-negative bus_slew-negative top_timing-negative lef_check-negative
 
 # Inputs of each run
 # The database and netlist are never prerequisites, because the Makefile has
@@ -103,26 +103,61 @@ power_ratio-negative: $(POWER_WINDOWS)
 	fi
 
 # Clock-path slew
+CLOCK_SLEW_DIR = build/scripts/clock_slew
+CLOCK_SLEW_RUN = FLOW_HOME=$(FLOW_HOME) THREADS=$(SCRIPTS_THREADS) scripts/clock_slew.sh
+
+# A mode without a clock-path limit is measured but not judged. Its last line
+# is then NOT APPLICABLE, which this target accepts so that make signoff goes on.
 clock_slew:
-	SCRIPTS_ODB=$(SCRIPTS_ODB) FLOW_HOME=$(FLOW_HOME) THREADS=$(SCRIPTS_THREADS) scripts/clock_slew.sh
+	mkdir -p $(CLOCK_SLEW_DIR)
+	SCRIPTS_ODB=$(SCRIPTS_ODB) $(CLOCK_SLEW_RUN) 2>&1 | tee $(CLOCK_SLEW_DIR)/clock_slew.log
+	@tail -1 $(CLOCK_SLEW_DIR)/clock_slew.log | grep -qE "^clock_slew: (PASS|NOT APPLICABLE), "
 
 # A copy of the functional SDC with a 10 ps clock-path limit must fail. It
 # runs in a folder of its own, so that its logs don't take the place of the
 # real run's.
 clock_slew-negative:
-	mkdir -p build/scripts/clock_slew/negative
+	mkdir -p $(CLOCK_SLEW_DIR)/negative
 	{ cat constraints/func.sdc; echo "set_max_transition 10 -clock_path [all_clocks]"; } \
-	  > build/scripts/clock_slew/negative.sdc
-	@if SCRIPTS_ODB=$(SCRIPTS_ODB) FLOW_HOME=$(FLOW_HOME) THREADS=$(SCRIPTS_THREADS) \
-	    CLOCK_SLEW_DIR=build/scripts/clock_slew/negative \
-	    CLOCK_SLEW_MODES="func:build/scripts/clock_slew/negative.sdc,constraints/func_case.sdc" \
-	    scripts/clock_slew.sh > build/scripts/clock_slew/negative.log 2>&1; then \
+	  > $(CLOCK_SLEW_DIR)/negative.sdc
+	@if SCRIPTS_ODB=$(SCRIPTS_ODB) CLOCK_SLEW_DIR=$(CLOCK_SLEW_DIR)/negative \
+	    CLOCK_SLEW_MODES="func:$(CLOCK_SLEW_DIR)/negative.sdc,constraints/func_case.sdc" \
+	    $(CLOCK_SLEW_RUN) > $(CLOCK_SLEW_DIR)/negative.log 2>&1; then \
 	  echo "clock_slew-negative: FAIL, the script passed a 10 ps clock-path limit"; exit 1; \
-	elif grep "over the 10 ps limit" build/scripts/clock_slew/negative.log; then \
+	elif grep "over the 10 ps limit" $(CLOCK_SLEW_DIR)/negative.log; then \
 	  echo "clock_slew-negative: PASS, the script failed a 10 ps clock-path limit"; \
 	else \
-	  tail -3 build/scripts/clock_slew/negative.log; \
+	  tail -3 $(CLOCK_SLEW_DIR)/negative.log; \
 	  echo "clock_slew-negative: FAIL, the script stopped before measuring"; exit 1; \
+	fi
+
+# A missing database and an SDC that stops in mid-command must each fail,
+# and neither may end in PASS or NOT APPLICABLE. No SDC here sets a limit, so
+# a read error that slipped through would show as NOT APPLICABLE.
+clock_slew-unreadable-negative:
+	mkdir -p $(CLOCK_SLEW_DIR)/unreadable
+	{ cat constraints/func.sdc; echo "set_load 4 [get_ports"; } > $(CLOCK_SLEW_DIR)/unreadable.sdc
+	@if SCRIPTS_ODB=$(CLOCK_SLEW_DIR)/unreadable/missing.odb CLOCK_SLEW_DIR=$(CLOCK_SLEW_DIR)/unreadable \
+	    $(CLOCK_SLEW_RUN) > $(CLOCK_SLEW_DIR)/unreadable_odb.log 2>&1; then \
+	  tail -1 $(CLOCK_SLEW_DIR)/unreadable_odb.log; \
+	  echo "clock_slew-unreadable-negative: FAIL, the script ended with status 0 without a database"; exit 1; \
+	elif tail -1 $(CLOCK_SLEW_DIR)/unreadable_odb.log | grep "^clock_slew: FAIL, " && \
+	    grep "^clock_slew: FAIL, no database" $(CLOCK_SLEW_DIR)/unreadable_odb.log | head -1; then \
+	  echo "clock_slew-unreadable-negative: the script failed without a database"; \
+	else \
+	  tail -3 $(CLOCK_SLEW_DIR)/unreadable_odb.log; \
+	  echo "clock_slew-unreadable-negative: FAIL, the script did not name the missing database"; exit 1; \
+	fi
+	@if SCRIPTS_ODB=$(SCRIPTS_ODB) CLOCK_SLEW_DIR=$(CLOCK_SLEW_DIR)/unreadable \
+	    CLOCK_SLEW_MODES="func:$(CLOCK_SLEW_DIR)/unreadable.sdc,constraints/func_case.sdc" \
+	    $(CLOCK_SLEW_RUN) > $(CLOCK_SLEW_DIR)/unreadable_sdc.log 2>&1; then \
+	  tail -1 $(CLOCK_SLEW_DIR)/unreadable_sdc.log; \
+	  echo "clock_slew-unreadable-negative: FAIL, the script ended with status 0 on an unreadable SDC"; exit 1; \
+	elif tail -1 $(CLOCK_SLEW_DIR)/unreadable_sdc.log | grep "^clock_slew: FAIL, "; then \
+	  echo "clock_slew-unreadable-negative: PASS, the script failed without a database and on an unreadable SDC"; \
+	else \
+	  tail -3 $(CLOCK_SLEW_DIR)/unreadable_sdc.log; \
+	  echo "clock_slew-unreadable-negative: FAIL, the script did not end in FAIL on an unreadable SDC"; exit 1; \
 	fi
 
 # Scan shift
