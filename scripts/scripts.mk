@@ -294,6 +294,8 @@ cell_breakdown-hierarchy-negative:
 	else \
 	  tail -1 $(BREAKDOWN_DIR)/hierarchy/negative/cell_breakdown_hierarchy.log; \
 	  echo "cell_breakdown_hierarchy-negative: FAIL, the cross-check stopped before reading the breakdown"; exit 1; \
+	fi
+
 # Views timed in a top against the flat block
 SCRIPTS_VIEWS ?= build/flow/views
 TOP_TIMING_DIR = build/scripts/top_timing
