@@ -121,10 +121,9 @@ if {$bare_nets > 0} {
 
 # Name the net, driver, fanout and wire behind a pin
 proc describe_driver {pin} {
-    if {[sta::object_type $pin] eq "Port"} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} {
         set net [get_nets [get_full_name $pin]]
-    } else {
-        set net [get_nets -of_objects $pin]
     }
     set fanout [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
     set port [get_ports -quiet -of_objects $net]
