@@ -335,3 +335,14 @@ OpenROAD, with the utilization of the core in parentheses.
      - none reported
      - 0
      - 11,329 (57%)
+   * - Clock-tree slew of the release 1.0 database in both modes at SS,
+       TT and FF, with both negative runs
+     - Clock-tree slew at release 1.0
+     - project script ``clock_slew``, NOT APPLICABLE (no limit), worst
+       154.6 ps at SS; both negative runs passed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 11,329 (57%)
