@@ -338,11 +338,22 @@ OpenROAD, with the utilization of the core in parentheses.
    * - Abstract with pin cut-outs routed in a top, views of the release 1.0
        database, scripts of ``4bbe8e1``
      - Abstract routed in a top
-     - project scripts ``lef_check`` and ``top_route`` passed, and both
+     - project scripts ``lef_check`` and ``top_route`` passed, and their
        negative runs
      - not timed
      - not timed
      - not timed
      - none (global route of the top)
      - 0 (top)
+     - 11,329 (57%)
+   * - Clock-tree slew of the release 1.0 database in both modes at SS,
+       TT and FF, with both negative runs
+     - Clock-tree slew at release 1.0
+     - project script ``clock_slew``, NOT APPLICABLE (no limit), worst
+       154.6 ps at SS; both negative runs passed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
      - 11,329 (57%)
