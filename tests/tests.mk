@@ -44,16 +44,29 @@ xcheck-negative: build/xcheck/xcheck.vvp
 	  echo "xcheck-negative: FAIL, the check passed a design that was never reset"; exit 1; \
 	fi
 
-# Prove mutants that no test can catch equivalent to their units (outside CI, a few minutes)
-# The negative runs give each harness a mutant that does change the ports.
+# Prove mutants that no test can catch equivalent to their units (outside CI, about ten minutes)
+# The sequence runs prove invariants of the channel control that the traceback proofs of
+# mutants 108 and 109 assume. The negative runs give each harness a change that breaks it.
 formal:
 	tests/formal/prove.sh tests/formal/mutants/draw1_mutant5.patch pass free
 	tests/formal/prove.sh tests/formal/mutants/draw3_mutant99.patch pass
 	tests/formal/prove.sh tests/formal/mutants/draw4_mutant95.patch pass
 	LEMMAS=31 tests/formal/prove.sh tests/formal/mutants/draw6_mutant31.patch pass
 	LEMMAS=92 tests/formal/prove.sh tests/formal/mutants/draw1_mutant92.patch pass
+	tests/formal/prove_sequence.sh 0 pass
+	tests/formal/prove_sequence.sh 108 pass
+	tests/formal/prove_sequence.sh 109 pass
+	LEMMAS=108 tests/formal/prove.sh tests/formal/mutants/draw1_mutant108.patch pass
+	LEMMAS=109 tests/formal/prove.sh tests/formal/mutants/draw1_mutant109.patch pass
 	tests/formal/prove.sh tests/formal/mutants/negative_input.patch fail free
 	tests/formal/prove.sh tests/formal/mutants/negative_input.patch fail
 	LEMMAS=31 tests/formal/prove.sh tests/formal/mutants/negative_input.patch fail
 	tests/formal/prove.sh tests/formal/mutants/negative_traceback.patch fail
 	LEMMAS=92 tests/formal/prove.sh tests/formal/mutants/negative_traceback.patch fail
+	tests/formal/prove_sequence.sh 0 fail tests/formal/mutants/negative_gap.patch
+	tests/formal/prove_sequence.sh 108 fail tests/formal/mutants/negative_flush_write.patch
+	tests/formal/prove_sequence.sh 109 fail tests/formal/mutants/negative_training.patch
+	LEMMAS=108 tests/formal/prove.sh tests/formal/mutants/negative_traceback.patch fail
+	LEMMAS=109 tests/formal/prove.sh tests/formal/mutants/negative_traceback.patch fail
+	LEMMAS=108 tests/formal/prove.sh tests/formal/mutants/negative_flush_output.patch fail
+	LEMMAS=109 tests/formal/prove.sh tests/formal/mutants/negative_flush_output.patch fail

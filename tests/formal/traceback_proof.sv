@@ -166,6 +166,59 @@ module traceback_proof #(
 
     assign running = u_original.phase != 3'd0;
 
+    // Invariants of the channel control, proved on one copy by sequence_proof.sv
+    // They are assumed here on the copy as written, which drives the end sequence.
+    localparam logic [1:0] RecordTraining = 2'd1;
+    localparam logic [1:0] FromTraining = 2'd0;
+
+    logic [9:0] left;
+    logic       stale;
+    logic       training_read;
+    logic       gap_lemmas;
+
+    always_comb begin
+        case (u_original.phase)
+            3'd1: left = 10'd451 - 10'(u_original.step);
+            3'd2: left = 10'd387 - 10'(u_original.step);
+            3'd3: left = 10'd259 - 10'(u_original.step);
+            3'd4: left = 10'd195 - 10'(u_original.step);
+            3'd5: left = 10'd131 - 10'(u_original.step);
+            3'd6: left = 10'd67 - 10'(u_original.step);
+            3'd7: left = 10'd3;
+            default: left = u_original.end_q ? 10'd2 : u_original.dec_sector_end ? 10'd1 : 10'd460;
+        endcase
+    end
+
+    assign gap_lemmas = (u_original.phase == 3'd2 || !u_original.step[6])
+                      && u_original.last_count <= 7'd64
+                      && (u_original.last_count != 7'd0 || u_original.earlier_blocks == 3'd0)
+                      && (u_input.state != WaitDone || u_input.flush_pending)
+                      && (u_input.state != WaitDone || 10'(u_input.gap_count) >= left)
+                      && (!(u_input.state inside {3'd1, 3'd2, 3'd3, 3'd4}) || u_input.gap_count >= 9'd470)
+                      && (u_input.state == WaitDone
+                          || (u_original.phase == 3'd0 && !u_original.end_q && !u_original.dec_sector_end))
+                      && (u_input.state == 3'd0 || !u_input.in_sector);
+
+    always_ff @(posedge clk) begin
+        if (u_original.trace_valid_q) begin
+            stale <= u_original.trace_record_q != RecordTraining;
+        end
+    end
+
+    assign training_read = u_original.decode_valid_q
+                         & u_original.decode_first_q
+                         & (u_original.decode_source_q == FromTraining);
+
+    if (LEMMAS == 108 || LEMMAS == 109) begin : g_control_invariants
+        always_comb begin
+            assume (gap_lemmas);
+            if (LEMMAS == 108)
+                assume (u_original.phase == 3'd0 || !decision_write);
+            if (LEMMAS == 109)
+                assume (!(training_read && stale));
+        end
+    end
+
     // End sequence and flush
     if (LEMMAS != 0) begin : g_sequence_lemmas
         always_comb begin
@@ -219,7 +272,8 @@ module traceback_proof #(
                 assert (u_mutant.reorder_even[slot] == u_original.reorder_even[slot]);
                 assert (u_mutant.reorder_odd[slot] == u_original.reorder_odd[slot]);
             end
-            assert (u_mutant.training_start == u_original.training_start);
+            if (LEMMAS != 109 || !stale)
+                assert (u_mutant.training_start == u_original.training_start);
         end
     end
 
