@@ -319,3 +319,191 @@ result comes more than 512 cycles after the sector end, so that the next
 sector starts while the end sequence still waits. The add-compare-select
 answers two cycles after the search, so this case cannot arise in the block,
 and the harness now holds it.
+
+Proofs of draw 1 mutants 108 and 109
+------------------------------------
+
+The two traceback survivors of draw 1 are now proved equivalent to the
+traceback as written. Both proofs rest on invariants of one copy of the
+channel control, which close quickly, where the two-copy comparison with
+the same facts as lemmas ran out at 25 minutes.
+
+Why no test catches them
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 108 gives ``decode_read`` the idle phase's value
+(``write & (blocks_done >= 3)``) in the three flush phases that do not set
+it themselves: the pass, the output of the last block, and the end. Yosys
+orders the case items so that every later item wins over ``FLUSH_IDLE``, and
+the patch ``tests/formal/mutants/draw1_mutant108.patch`` follows that order.
+The change can show only if a decision is written while a flush runs. The
+last writes of a sector are the two drain steps, which come before the
+search and so before the flush start. A new sector is accepted only when the
+gap count, loaded with 511 at the sector end, has run out, and its first
+decision is written at least nine cycles later. The flush ends at most 451
+cycles after its start, which follows the sector end by a few cycles.
+
+Mutant 109 copies every trace step into ``training_start``, not only the
+training step at position 63. The training start is read only by the first
+decode of a block period, in the cycle after the write at position 0. That
+read needs ``blocks_done`` of at least 3, so the trace read at position 63
+of the block before ran, and between the two no trace step can come. The
+pass steps of a flush are the only trace steps that a write does not issue,
+and the block start of the next sector clears ``blocks_done``, so three
+training steps come before the next read of the training start. A channel
+reset clears ``blocks_done`` too.
+
+Neither change can be reached from the ports, so no directed test was
+written.
+
+How the proofs work
+~~~~~~~~~~~~~~~~~~~
+
+The new harness ``tests/formal/sequence_proof.sv`` holds one copy each of
+``det_input``, ``det_acs``, ``det_seed`` and ``det_traceback`` as written,
+under the conditions of the earlier proofs (flops start at zero, ``rst``,
+the sample inputs, CTRL, the register port and the branch metrics free in
+every cycle, ``scan_en`` low, clock gates as enables). The harness has no
+outputs, so Yosys keeps only the control registers in the cone (38 registers
+of 73 bits for the gap lemmas). ``tests/formal/prove_sequence.sh`` runs it with ``abc pdr`` and ``aigsmt
+z3``, in three steps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Check
+     - Invariant
+     - Run
+   * - ``0``
+     - The gap lemmas of draw 6 mutant 31 (the flush left, taken at its
+       longest, never exceeds the gap count, and the flush is idle outside
+       the end sequence's wait state), and ``in_sector`` low while the end
+       sequence runs.
+     - ``prove_sequence.sh 0 pass``, proved alone.
+   * - ``108``
+     - No decision is written while the flush is in any phase but idle.
+     - ``prove_sequence.sh 108 pass``, with the gap lemmas assumed.
+   * - ``109``
+     - The training start is never read when the last trace step was not a
+       training step. A flop of the harness (``stale``) records the kind of
+       the last trace step.
+     - ``prove_sequence.sh 109 pass``, with the gap lemmas assumed.
+
+The two-copy harness ``tests/formal/traceback_proof.sv`` then takes the gap
+lemmas and the mutant's invariant as assumptions on the copy as written,
+whose end sequence drives both copies (``LEMMAS=108`` and ``LEMMAS=109``).
+It proves the outputs and the bank pins equal in every cycle, with the
+register lemmas of draw 1 mutant 92, except that for mutant 109 the two
+training starts need to be equal only while ``stale`` is low. An invariant
+that holds in every reachable state of the copy as written removes no
+reachable state when it is assumed, so the chain is sound. As a cross-check,
+``JOINT=1 tests/formal/prove_sequence.sh 108 pass`` and ``... 109 pass``
+prove each invariant along with the gap lemmas in one run, with nothing
+assumed. Had the two case matches been ORed instead of ordered, the outcome
+would be the same, because the idle value is 0 in every flush phase.
+
+Results
+~~~~~~~
+
+``make formal`` on ``c04b847``, with its earlier runs, took 482 s. The new
+lines:
+
+.. code-block:: none
+
+   prove: sequence_0: SBY 17:49:34 [sequence_0] summary: engine_0 (abc pdr) returned PASS
+   prove: sequence_0: PASS, the invariant holds, 67 s
+   prove: sequence_108: PASS, the invariant holds, 1 s
+   prove: sequence_109: PASS, the invariant holds, 1 s
+   prove: draw1_mutant108: SBY 17:49:46 [draw1_mutant108] summary: engine_0 (abc pdr) returned PASS
+   prove: draw1_mutant108: PASS, equivalent at the unit's outputs
+   prove: draw1_mutant109: SBY 17:49:57 [draw1_mutant109] summary: engine_0 (abc pdr) returned PASS
+   prove: draw1_mutant109: PASS, equivalent at the unit's outputs
+   prove: sequence_0_negative_gap: PASS, the proof found the counterexample, 1 s
+   prove: sequence_108_negative_flush_write: PASS, the proof found the counterexample, 1 s
+   prove: sequence_109_negative_training: PASS, the proof found the counterexample, 13 s
+
+The table gives the times that SBY reports. The ``JOINT=1`` runs and the last
+negative run were made on the same harnesses, outside ``make formal``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - Run
+     - Expected
+     - Time
+     - Outcome
+   * - gap lemmas alone (``sequence_0``)
+     - pass
+     - 66 s
+     - proved
+   * - invariant of 108, lemmas assumed
+     - pass
+     - 0 s
+     - proved
+   * - invariant of 109, lemmas assumed
+     - pass
+     - 0 s
+     - proved
+   * - invariant of 108 with the lemmas, ``JOINT=1``
+     - pass
+     - 141 s
+     - proved
+   * - invariant of 109 with the lemmas, ``JOINT=1``
+     - pass
+     - 170 s
+     - proved
+   * - mutant 108 against the traceback, ``LEMMAS=108``
+     - pass
+     - 9 s
+     - proved
+   * - mutant 109 against the traceback, ``LEMMAS=109``
+     - pass
+     - 9 s
+     - proved
+   * - gap count loaded with 255 (``negative_gap``), check 0
+     - fail
+     - 0 s
+     - counterexample at step 3
+   * - a decision written at the flush start (``negative_flush_write``),
+       check 108
+     - fail
+     - 1 s
+     - counterexample at step 10
+   * - training step recorded at position 62 (``negative_training``),
+       check 109
+     - fail
+     - 12 s
+     - counterexample at step 206
+   * - write address inverted (``negative_traceback``), ``LEMMAS=108``
+       and ``109``
+     - fail
+     - 4 s each
+     - counterexample at step 11
+   * - output half of the last block inverted
+       (``negative_flush_output``), ``LEMMAS=108`` and ``109``
+     - fail
+     - 12 and 13 s
+     - counterexample at step 23
+   * - training start inverted (``negative_training_start``),
+       ``LEMMAS=109``
+     - fail
+     - 574 s
+     - counterexample at step 231
+
+The last negative run shows that the assumptions of mutant 109 still let a
+wrong training start through to the comparison after three blocks. It took
+nearly ten minutes, about six of them in the search and three in writing
+the 231-step trace, so it is not part of ``make formal``. You can repeat it
+with ``LEMMAS=109 tests/formal/prove.sh
+tests/formal/mutants/negative_training_start.patch fail``.
+
+What is still open
+~~~~~~~~~~~~~~~~~~
+
+The mutant check of sign-off still lists 108 and 109 as survivors of draw 1,
+because its own proof stops after about a minute. The bench did not change,
+so the draw was not run again. These proofs start from zeros and stand on
+the clock-gate model, as the earlier ones do. The two reset-term mutants
+(draw 3 mutant 4 and draw 4 mutant 110) remain listed and unproved.
