@@ -42,22 +42,36 @@ if {$mode eq "func"} {
 
 # Write the timing model
 # write_timing_model gives the macro the area of its cells. The model
-# takes the die's area instead, which is what the macro occupies.
+# takes the die's area instead, which is what the macro occupies. Its raw
+# output is kept beside the model, which adds the derate margin to it.
 if {$mode eq "func"} {
     set lib_file $views_dir/lakebed_det_$corner.lib
-    write_timing_model -library_name lakebed_det_$corner $lib_file
+    set early_file $views_dir/lakebed_det_${corner}_early.lib
+    set raw_file $views_dir/lakebed_det_${corner}_raw.lib
+    write_timing_model -library_name lakebed_det_$corner $raw_file
     set die [ord::get_die_area]
     set die_area [format %.3f [expr {([lindex $die 2] - [lindex $die 0]) * ([lindex $die 3] - [lindex $die 1])}]]
-    set lib_in [open $lib_file]
+    set lib_in [open $raw_file]
     set lib_text [read $lib_in]
     close $lib_in
     if {[regsub {(cell \("lakebed_det"\) \{\s*area :) [0-9.]+} $lib_text "\\1 $die_area" lib_text] != 1} {
-        utl::error FLW 100 "no cell area in $lib_file"
+        utl::error FLW 100 "no cell area in $raw_file"
     }
-    set lib_out [open $lib_file w]
+    set lib_out [open $raw_file w]
     puts -nonewline $lib_out $lib_text
     close $lib_out
-    puts "views: wrote $lib_file, area $die_area um2"
+    puts "views: wrote $raw_file, area $die_area um2"
+
+    source flow/view_margin.tcl
+    puts "views: wrote $lib_file and $early_file with the derate margin"
+
+    # Restore the constraints that the margin step replaced
+    foreach port $replaced_ports {
+        unset_input_delay [get_ports $port]
+        unset_output_delay [get_ports $port]
+    }
+    read_sdc $view_sdc
+    read_sdc constraints/func_case.sdc
 }
 
 # Write the abstract and the resolved SDC once
