@@ -241,7 +241,7 @@ views: $(VIEW_FILES)
 	@ls $(VIEWS)/lakebed_det.*
 	@echo "views: wrote the hand-off views in $(VIEWS)"
 
-$(VIEWS)/lakebed_det_%.lib: $(BUILD)/7_eco.gds flow/views.tcl
+$(VIEWS)/lakebed_det_%.lib: $(BUILD)/7_eco.gds flow/views.tcl flow/view_margin.tcl
 	mkdir -p $(VIEWS)
 	$(STAGE_ENV) VIEW_CORNER=$* VIEW_MODE=func $(OPENROAD) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 \
 		|| { tail -5 $(VIEWS)/views_$*.log; exit 1; }

@@ -270,17 +270,30 @@ top_timing:
 	TOP_TIMING_DIR=$(TOP_TIMING_DIR) $(TOP_TIMING_RUN) 2>&1 | tee $(TOP_TIMING_DIR)/top_timing.log
 	@grep -q "^top_timing: PASS" $(TOP_TIMING_DIR)/top_timing.log
 
-# The FF model given as the SS one must fail at SS.
+# The FF model given as the SS one must fail at SS, and so must the raw
+# write_timing_model output, which carries no derate margin.
 top_timing-negative:
-	mkdir -p $(TOP_TIMING_DIR)/negative
-	@if TOP_TIMING_DIR=$(TOP_TIMING_DIR)/negative TOP_TIMING_MODEL_SS=$(SCRIPTS_VIEWS)/lakebed_det_ff.lib \
+	mkdir -p $(TOP_TIMING_DIR)/negative $(TOP_TIMING_DIR)/negative_raw
+	@if TOP_TIMING_DIR=$(TOP_TIMING_DIR)/negative TOP_TIMING_CORNERS=ss TOP_TIMING_MODEL_SS=$(SCRIPTS_VIEWS)/lakebed_det_ff.lib \
+	    TOP_TIMING_EARLY_MODEL_SS=$(SCRIPTS_VIEWS)/lakebed_det_ff_early.lib \
 	    $(TOP_TIMING_RUN) > $(TOP_TIMING_DIR)/negative.log 2>&1; then \
 	  echo "top_timing-negative: FAIL, the script passed the FF model at SS"; exit 1; \
-	elif grep "^top_timing: FAIL, [0-9]* groups at ss differ from the flat block" $(TOP_TIMING_DIR)/negative.log; then \
+	elif grep "^top_timing: FAIL, [0-9]* checks at ss differ from the flat block" $(TOP_TIMING_DIR)/negative.log; then \
 	  echo "top_timing-negative: PASS, the script failed the FF model at SS"; \
 	else \
 	  tail -3 $(TOP_TIMING_DIR)/negative.log; \
 	  echo "top_timing-negative: FAIL, the script stopped before comparing the groups"; exit 1; \
+	fi
+	@if TOP_TIMING_DIR=$(TOP_TIMING_DIR)/negative_raw TOP_TIMING_CORNERS=ss TOP_TIMING_MODEL_SS=$(SCRIPTS_VIEWS)/lakebed_det_ss_raw.lib \
+	    TOP_TIMING_EARLY_MODEL_SS=$(SCRIPTS_VIEWS)/lakebed_det_ss_raw.lib \
+	    $(TOP_TIMING_RUN) > $(TOP_TIMING_DIR)/negative_raw.log 2>&1; then \
+	  echo "top_timing-negative: FAIL, the script passed the raw SS model"; exit 1; \
+	elif grep "^top_timing: FAIL, [0-9]* checks at ss differ from the flat block" $(TOP_TIMING_DIR)/negative_raw.log; then \
+	  grep "^top_timing: FAIL, ss .* better than" $(TOP_TIMING_DIR)/negative_raw.log | head -3; \
+	  echo "top_timing-negative: PASS, the script failed the raw SS model"; \
+	else \
+	  tail -3 $(TOP_TIMING_DIR)/negative_raw.log; \
+	  echo "top_timing-negative: FAIL, the script stopped before comparing the raw model"; exit 1; \
 	fi
 
 # Abstract pins and obstructions

@@ -3,30 +3,35 @@
 
 run_dir=${TOP_TIMING_DIR:-build/scripts/top_timing}
 views_dir=${VIEWS_DIR:-build/flow/views}
+corners=${TOP_TIMING_CORNERS:-ss tt ff}
 mkdir -p $run_dir
 
-# Tolerance
-# write_timing_model writes nominal arcs, so the top leaves out the 5% early
-# and late derates on the clock insertion and on the path between a port and
-# its register. The ports are registered, so that path is shorter than the
-# largest insertion of the views (436 ps at SS, 247 ps at FF), and the
-# derates move a check by less than 10% of it. The model's ideal
-# clock slew and its single clock-to-output table per output get no
-# allowance of their own, so that a model which counts the clock driver into
-# its arcs (about 25 ps) fails at FF.
-TOP_TIMING_TOLERANCE_SS=${TOP_TIMING_TOLERANCE_SS:-44}
-TOP_TIMING_TOLERANCE_FF=${TOP_TIMING_TOLERANCE_FF:-25}
+# Tolerance and pessimism bound
+# The models carry the block's derates, so the top may read a check better
+# than the flat block only by what a Liberty model cannot hold. An input's
+# driver sees the model's lumped pin capacitance instead of the port's
+# wire, which the reset checks show at up to 5.0 ps (SS), and the load
+# tables interpolate within 0.5 ps, so the tolerance is 6 ps. The top may
+# read worse by at most the largest margin that the views add at any corner
+# (39.6 ps, the late clock-to-output at SS), because each port's margin is
+# taken from its worst path and applied to all its arcs, rise and fall alike.
+TOP_TIMING_TOLERANCE=${TOP_TIMING_TOLERANCE:-6}
+TOP_TIMING_BOUND=${TOP_TIMING_BOUND:-40}
 
 # Time each corner flat, then as views in a top
 failed=0
-for corner in ss ff; do
+count=0
+for corner in $corners; do
+    count=$((count + 1))
     model_variable=TOP_TIMING_MODEL_${corner^^}
     model=${!model_variable:-$views_dir/lakebed_det_$corner.lib}
-    tolerance_variable=TOP_TIMING_TOLERANCE_${corner^^}
+    early_variable=TOP_TIMING_EARLY_MODEL_${corner^^}
+    early_model=${!early_variable:-$views_dir/lakebed_det_${corner}_early.lib}
     for side in flat top; do
         echo "top_timing: $side timing at $corner"
-        TIMING_SIDE=$side CORNER=$corner RUN_DIR=$run_dir VIEWS_DIR=$views_dir MODEL=$model \
-            TOLERANCE_PS=${!tolerance_variable} SCRIPTS_ODB=$SCRIPTS_ODB SCRIPTS_SPEF=$SCRIPTS_SPEF \
+        TIMING_SIDE=$side CORNER=$corner RUN_DIR=$run_dir VIEWS_DIR=$views_dir MODEL=$model EARLY_MODEL=$early_model \
+            TOLERANCE_PS=$TOP_TIMING_TOLERANCE BOUND_PS=$TOP_TIMING_BOUND \
+            SCRIPTS_ODB=$SCRIPTS_ODB SCRIPTS_SPEF=$SCRIPTS_SPEF \
             openroad -no_init -no_splash -exit -threads ${THREADS:-4} scripts/top_timing.tcl \
             > $run_dir/${side}_$corner.log 2>&1
         status=$?
@@ -42,8 +47,12 @@ for corner in ss ff; do
         fi
     done
 done
-if [ $failed -ne 0 ]; then
-    echo "top_timing: FAIL, $failed of the 2 corners differ from the flat block or did not run"
+if [ $count -eq 0 ]; then
+    echo "top_timing: FAIL, no corner to time"
     exit 1
 fi
-echo "top_timing: PASS, the views time every port group within the tolerance of the flat block at SS and FF"
+if [ $failed -ne 0 ]; then
+    echo "top_timing: FAIL, $failed of the $count corners differ from the flat block or did not run"
+    exit 1
+fi
+echo "top_timing: PASS, the models time every group and reset at $corners within $TOP_TIMING_TOLERANCE ps better and $TOP_TIMING_BOUND ps worse than the flat block"

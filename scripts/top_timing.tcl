@@ -7,8 +7,6 @@ set views_dir $::env(VIEWS_DIR)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set resolved_sdc $views_dir/lakebed_det_func.sdc
 set flat_file $run_dir/flat_$corner.txt
-set check [dict get {ss setup ff hold} $corner]
-set path_delay [dict get {ss max ff min} $corner]
 
 proc fail {message} {
     puts "top_timing: FAIL, $message"
@@ -33,16 +31,19 @@ if {![regexp {\ndriver = "([^"]+)"\s*\nload_ff = ([0-9.]+)} $limits -> driver lo
 }
 
 # Boundary groups
-# The resets have their own one-period bound and the scan ports serve the
-# shift mode, so neither is among the groups.
+# The resets are checked against their one-period bound, for setup only, as
+# the constraints check no hold on them. The scan ports serve the shift mode.
 set groups {
-    smp_*   inputs  {smp_*}
-    rdb_in  inputs  {rdb_in*}
-    reg_in  inputs  {reg_req reg_write reg_addr* reg_wdata*}
-    dec_*   outputs {dec_*}
-    rdb_out outputs {rdb_out*}
-    reg_out outputs {reg_ack reg_rdata*}
+    smp_*     inputs  {smp_*}                                   {setup hold}
+    rdb_in    inputs  {rdb_in*}                                 {setup hold}
+    reg_in    inputs  {reg_req reg_write reg_addr* reg_wdata*}  {setup hold}
+    dec_*     outputs {dec_*}                                   {setup hold}
+    rdb_out   outputs {rdb_out*}                                {setup hold}
+    reg_out   outputs {reg_ack reg_rdata*}                      {setup hold}
+    rst_n     inputs  {rst_n}                                   {setup}
+    reg_rst_n inputs  {reg_rst_n}                               {setup}
 }
+set path_delays {setup max hold min}
 
 proc group_slack {kind ports delay} {
     set end [expr {$kind eq "inputs" ? "-from" : "-to"}]
@@ -101,8 +102,10 @@ if {$side eq "flat"} {
         puts $flat_out "reference $name $arrival"
         puts "top_timing: reference $name arrives at $arrival ps (early, late)"
     }
-    foreach {name kind ports} $groups {
-        puts $flat_out "slack $name [group_slack $kind $ports $path_delay]"
+    foreach {name kind ports checks} $groups {
+        foreach check $checks {
+            puts $flat_out "slack $check $name [group_slack $kind $ports [dict get $path_delays $check]]"
+        }
     }
     close $flat_out
     puts "top_timing: wrote $flat_file"
@@ -114,8 +117,10 @@ if {$side eq "flat"} {
 # unchanged apart from its reference pins.
 set lef $views_dir/lakebed_det.lef
 set model $::env(MODEL)
+set early_model $::env(EARLY_MODEL)
 need $lef
 need $model
+need $early_model
 need $flat_file
 set lef_in [open $lef]
 set ports {}
@@ -152,10 +157,12 @@ puts $top_out "  lakebed_det u_det ([join $connections ", "]);"
 puts $top_out "endmodule"
 close $top_out
 
-puts "top_timing: reading $lef and $model"
+# Read the late model for setup and its early twin for hold
+puts "top_timing: reading $lef, $model and $early_model"
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 read_lef $lef
-read_liberty $model
+read_liberty -max $model
+read_liberty -min $early_model
 read_verilog $top_v
 link_design lakebed_top
 
@@ -168,7 +175,9 @@ set reference {}
 foreach line [split [read $flat_in] "\n"] {
     switch -- [lindex $line 0] {
         reference {dict set reference [lindex $line 1] [lrange $line 2 3]}
-        slack {dict set flat_slack [lindex $line 1] [lindex $line 2]}
+        slack {dict set flat_slack [lindex $line 1] [lindex $line 2] [lindex $line 3]}
+        "" {}
+        default {fail "unparsed line in $flat_file: $line"}
     }
 }
 close $flat_in
@@ -198,20 +207,45 @@ read_sdc $top_sdc
 set_driving_cell -lib_cell $driver [all_inputs]
 set_load $load [all_outputs]
 
+# Keep the SDC's derates off the model
+# The resolved SDC derates every cell, and the model's arcs already carry
+# the block's derates, so they are set back to 1.0 on the model alone.
+set model_cells [get_lib_cells */lakebed_det]
+if {[llength $model_cells] == 0} {
+    fail "no lakebed_det cell in $model"
+}
+foreach extreme {early late} {
+    set_timing_derate -$extreme 1.0 -cell_delay $model_cells
+}
+
 # Compare each group with the flat block
+# A group may read at most the tolerance better than the flat block, and at
+# most the pessimism bound worse.
 set tolerance [expr {double($::env(TOLERANCE_PS))}]
-set over 0
-foreach {name kind ports} $groups {
-    set top [group_slack $kind $ports $path_delay]
-    set flat [dict get $flat_slack $name]
-    set difference [expr {$top - $flat}]
-    if {abs($difference) > $tolerance} {
-        incr over
+set bound [expr {double($::env(BOUND_PS))}]
+set failed 0
+foreach {name kind ports checks} $groups {
+    foreach check $checks {
+        if {![dict exists $flat_slack $check $name]} {
+            fail "no flat $check slack of $name at $corner in $flat_file"
+        }
+        set flat [dict get $flat_slack $check $name]
+        set top [group_slack $kind $ports [dict get $path_delays $check]]
+        set difference [expr {$top - $flat}]
+        puts [format "top_timing: %s %-5s %-9s top %8.1f ps, flat %8.1f ps, difference %+6.1f ps" \
+            $corner $check $name $top $flat $difference]
+        if {$difference > $tolerance} {
+            puts [format "top_timing: FAIL, %s %s %s reads %.1f ps better than the flat block, over the tolerance of %.1f ps" \
+                $corner $check $name $difference $tolerance]
+            incr failed
+        } elseif {$difference < -$bound} {
+            puts [format "top_timing: FAIL, %s %s %s reads %.1f ps worse than the flat block, over the bound of %.1f ps" \
+                $corner $check $name [expr {-$difference}] $bound]
+            incr failed
+        }
     }
-    puts [format "top_timing: %s %-5s %-7s top %8.1f ps, flat %8.1f ps, difference %+6.1f ps" \
-        $corner $check $name $top $flat $difference]
 }
-if {$over > 0} {
-    fail "$over groups at $corner differ from the flat block by more than $tolerance ps"
+if {$failed > 0} {
+    fail "$failed checks at $corner differ from the flat block beyond the tolerance or the bound"
 }
-puts "top_timing: $corner within $tolerance ps of the flat block"
+puts "top_timing: $corner within $tolerance ps better and $bound ps worse than the flat block"
