@@ -30,11 +30,17 @@ Hand-off views
        uses. The obstructions cover the whole die on M1 to M7 and on the Vt
        layers, so your signals cross the block on M8 and above only.
    * - ``lakebed_det_ss.lib``, ``lakebed_det_tt.lib``, ``lakebed_det_ff.lib``
-     - Timing models of functional mode at SS (0.63 V, 100 C), TT (0.70 V,
-       25 C) and FF (0.77 V, 0 C). Times are in ps and capacitances in fF.
-       The models leave out the input driving cells, because your timing
-       adds the driver of each input. Their ``area`` is the die's,
-       21,522.996 um2.
+     - Liberty models of functional mode at SS (0.63 V, 100 C), TT (0.70 V,
+       25 C) and FF (0.77 V, 0 C), with the late clock-to-output delays.
+       Read each with ``read_liberty -max`` for setup. Times are in ps and
+       capacitances in fF. The models leave out the input driving cells,
+       because your timing adds the driver of each input. Their ``area`` is
+       the die's, 21,522.996 um2.
+   * - ``lakebed_det_ss_early.lib``, ``lakebed_det_tt_early.lib``, ``lakebed_det_ff_early.lib``
+     - The same Liberty models with the early clock-to-output delays. Read
+       each with ``read_liberty -min`` beside its late model for hold. A
+       Liberty model holds one clock-to-output table per output, so the late
+       and early values need a file each.
    * - ``lakebed_det.v``
      - Scan-inserted gate-level netlist with the ASAP7 cells and the six
        fakeram instances. The scan ports are ``scan_en``, ``scan_in[7:0]``
@@ -58,10 +64,18 @@ Hand-off views
        ``fakeram_256x64`` are empty, because the platform's fakeram macros
        have no layout, so you must merge your SRAM layout into them.
 
-The folder also holds the log of each session that wrote the views, and
+The arcs of the Liberty models already carry the block's own derates (5%
+early and late on cells and nets, 10% on the SRAMs), so you must not derate
+them again. Each model says in its header how much was added. The setup arcs
+of ``rst_n`` and ``reg_rst_n`` hold the path and setup time to the
+synchronizers without the clock latency, because their bound ignores it.
+
+The folder also holds the log of each session that wrote the views,
 ``func_no_drivers.sdc`` and ``shift_no_drivers.sdc``, the copies of the
-constraints that those sessions read. You do not need them. There is no
-timing model of shift mode, so time shift with the netlist, the SPEF and
+constraints that those sessions read, and ``lakebed_det_*_raw.lib``, the
+Liberty models as ``write_timing_model`` wrote them, without the derates.
+You do not need them. There is no
+Liberty model of shift mode, so time shift with the netlist, the SPEF and
 ``lakebed_det_shift.sdc``.
 
 Pins
@@ -147,7 +161,7 @@ Clocks and resets
 -----------------
 
 ``clk`` and ``reg_clk`` are asynchronous to each other. The block's clock
-trees start at the two clock pins, and each timing model gives the insertion
+trees start at the two clock pins, and each Liberty model gives the insertion
 delay from the pin to the register clock pins as ``min_clock_tree_path`` and
 ``max_clock_tree_path``. The table gives them for the rising edge.
 
@@ -304,15 +318,13 @@ only.
 Timing margin
 -------------
 
-``make signoff`` places the timing models and the abstract in a small top
+``make signoff`` places the Liberty models and the abstract in a small top
 with the drivers and loads of the limits, and compares the worst boundary
-slack of each port group with the flat block on its extracted database
-(``scripts/top_timing.sh``, the run record Views timed in a top). The
-models read setup at SS and hold at FF up to 20 ps better than the flat
-block, because they carry no derates. The script fails on a difference
-above 44 ps at SS or 25 ps at FF. Your top can therefore read the block's
-boundary a little optimistically from the models. Time the block's ports
-flat with its netlist and SPEF before tape-out.
+slack of each port group and reset with the flat block on its extracted
+database, for setup and hold at SS, TT and FF (``scripts/top_timing.sh``,
+the run record Views timed in a top). That record gives the differences
+that remain and the checks that still fail. Time the block's ports flat
+with its netlist and SPEF before tape-out.
 
 The sign-off of this build gave +7.3 ps of setup slack at SS and +11.3 ps of
 hold slack at FF inside the block (``runs/signoff.csv``). Flat timing of an
