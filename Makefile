@@ -241,7 +241,16 @@ views: $(VIEW_FILES)
 	@ls $(VIEWS)/lakebed_det.*
 	@echo "views: wrote the hand-off views in $(VIEWS)"
 
-$(VIEWS)/lakebed_det_%.lib: $(BUILD)/7_eco.gds flow/views.tcl flow/view_margin.tcl flow/abstract_pins.tcl
+.PRECIOUS: $(VIEWS)/clock_pins_%.txt
+
+$(VIEWS)/clock_pins_%.txt: $(BUILD)/7_eco.gds flow/view_clock_pins.tcl $(SDC_FILES)
+	mkdir -p $(VIEWS)
+	$(STAGE_ENV) VIEW_CORNER=$* $(OPENROAD) flow/view_clock_pins.tcl > $(VIEWS)/clock_pins_$*.log 2>&1 \
+		|| { tail -5 $(VIEWS)/clock_pins_$*.log; exit 1; }
+	grep "^views:" $(VIEWS)/clock_pins_$*.log
+
+$(VIEWS)/lakebed_det_%.lib: $(BUILD)/7_eco.gds $(VIEWS)/clock_pins_%.txt flow/views.tcl flow/view_margin.tcl \
+		flow/abstract_pins.tcl
 	mkdir -p $(VIEWS)
 	$(STAGE_ENV) VIEW_CORNER=$* VIEW_MODE=func $(OPENROAD) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 \
 		|| { tail -5 $(VIEWS)/views_$*.log; exit 1; }

@@ -104,6 +104,79 @@ set derated [measure_ports $ports [dict keys $resets]]
 unset_timing_derate
 set nominal [measure_ports $ports [dict keys $resets]]
 
+# Find the driver delay that a top gives each clock pin
+# The top drives the model's clock pin, a lumped load, with the
+# specification's driver, while in the block that driver meets the pin's
+# wire. A small session of its own times the driver at that load.
+set limits_in [open signoff/lakebed_det.limits.toml]
+if {![regexp {\ndriver = "([^"]+)"} [read $limits_in] -> driver]} {
+    utl::error FLW 109 "no port driver in signoff/lakebed_det.limits.toml"
+}
+close $limits_in
+set driver_lib [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_[string toupper $corner]_nldm_2*]] 0]
+set clock_delays {}
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set pattern [format {pin\("%s"\) \{\s*direction : input;\s*clock : true;\s*capacitance : ([0-9.]+);} $name]
+    if {![regexp $pattern $raw_text -> load]} {
+        utl::error FLW 110 "no capacitance of the clock pin $name in $raw_file"
+    }
+    set driver_tcl $views_dir/clock_driver_${corner}_$name.tcl
+    set driver_out [open $driver_tcl w]
+    puts $driver_out [join [list \
+        "read_lef $tech_lef" \
+        "read_lef [lindex $cell_lefs 0]" \
+        "read_liberty $driver_lib" \
+        "read_verilog $views_dir/clock_driver.v" \
+        "link_design clock_driver" \
+        "create_clock -name virtual -period 1000" \
+        "set_input_delay 0 -clock virtual \[get_ports a\]" \
+        "set_input_transition 0 \[get_ports a\]" \
+        "set_load $load \[get_ports y\]" \
+        "report_checks -to \[get_ports y\] -format end" \
+        "puts \"driver \[get_property \[get_pins driver/Y\] arrival_max_rise\]\""] "\n"]
+    close $driver_out
+    set verilog_out [open $views_dir/clock_driver.v w]
+    puts $verilog_out "module clock_driver (a, y);\n  input a;\n  output y;\n  $driver driver (.A(a), .Y(y));\nendmodule"
+    close $verilog_out
+    if {[catch {exec openroad -no_init -no_splash -exit -threads 1 $driver_tcl} result] \
+            || ![regexp {\ndriver ([0-9.]+)} "\n$result" -> delay]} {
+        utl::error FLW 111 "no driver delay for the clock pin $name: [string range $result end-300 end]"
+    }
+    dict set clock_delays $name $delay
+    dict set clock_loads $name $load
+}
+
+# Work out each clock's correction
+# The block's arrival with the driver, from flow/view_clock_pins.tcl, less
+# this session's arrival at the same register clock pins and less the top's
+# driver delay. Late arcs take the late figure and early arcs the early one.
+set arrival_in [open $views_dir/clock_arrival_$corner.txt]
+set flat_arrivals [split [string trim [read $arrival_in]] "\n"]
+close $arrival_in
+set clock_shifts {}
+foreach line $flat_arrivals {
+    lassign $line name flat_late flat_early count
+    set sinks [all_registers -clock_pins -clock [get_clocks $name]]
+    if {[llength $sinks] != $count} {
+        utl::error FLW 112 "$name has [llength $sinks] register clock pins here and $count in the block timing"
+    }
+    set late 0.0
+    set early 0.0
+    foreach sink $sinks {
+        set late [expr {$late + [get_property $sink arrival_max_rise]}]
+        set early [expr {$early + [get_property $sink arrival_min_rise]}]
+    }
+    set delay [dict get $clock_delays $name]
+    dict set clock_shifts $name late [expr {$flat_late - $late / $count - $delay}]
+    dict set clock_shifts $name early [expr {$flat_early - $early / $count - $delay}]
+    puts [format "views: %s driver delay %.1f ps at %s fF, clock correction late %+.1f ps, early %+.1f ps" \
+        $name $delay [dict get $clock_loads $name] [dict get $clock_shifts $name late] [dict get $clock_shifts $name early]]
+}
+if {[dict size $clock_shifts] != [llength [all_clocks]]} {
+    utl::error FLW 113 "no clock correction for every clock"
+}
+
 # Work out each port's margin
 # Setup arcs take the late data and early capture clock, hold arcs the early
 # data and late capture clock. An output has one clock-to-output table in the
@@ -155,6 +228,7 @@ foreach line [split $raw_text "\n"] {
     }
     regexp {timing_type : (\w+);} [join $group "\n"] -> type
     set margin [expr {[dict exists $margins $port] ? [dict get $margins $port] : {}}]
+    set shift [expr {[dict exists $ports $port] ? [dict get $clock_shifts [dict get $ports $port]] : {}}]
     switch -glob -- $type {
         setup_* {
             set key [expr {[dict exists $margin reset] ? "reset" : "setup"}]
@@ -165,17 +239,29 @@ foreach line [split $raw_text "\n"] {
                     set worst [expr {max($worst, $value)}]
                 }
                 set amount [expr {$amount - $worst}]
+            } else {
+                set amount [expr {$amount - [dict get $shift early]}]
             }
             set late_group [shift_tables $group {rise_constraint fall_constraint} $amount]
             set early_group $late_group
         }
         hold_* {
-            set late_group [shift_tables $group {rise_constraint fall_constraint} [dict get $margin hold]]
+            set amount [expr {[dict get $margin hold] + [dict get $shift late]}]
+            set late_group [shift_tables $group {rise_constraint fall_constraint} $amount]
             set early_group $late_group
         }
         rising_edge {
-            set late_group [shift_tables $group {cell_rise cell_fall} [dict get $margin late]]
-            set early_group [shift_tables $group {cell_rise cell_fall} [expr {-[dict get $margin early]}]]
+            set late_group [shift_tables $group {cell_rise cell_fall} [expr {[dict get $margin late] + [dict get $shift late]}]]
+            set early_group [shift_tables $group {cell_rise cell_fall} \
+                [expr {[dict get $shift early] - [dict get $margin early]}]]
+        }
+        max_clock_tree_path {
+            set late_group [shift_tables $group {cell_rise cell_fall} [dict get $clock_shifts $port late]]
+            set early_group $late_group
+        }
+        min_clock_tree_path {
+            set late_group [shift_tables $group {cell_rise cell_fall} [dict get $clock_shifts $port early]]
+            set early_group $late_group
         }
         default {
             set late_group $group
@@ -211,7 +297,11 @@ set note [join [list \
     " * the nominal spread and the early derate (up to [dict get $largest early] ps), for hold:" \
     " * read them with read_liberty -max and -min. The reset setup arcs hold" \
     " * the derated path and setup time without the clock latency, because" \
-    " * their bound ignores it. Do not derate these arcs again. */"] "\n"]
+    " * their bound ignores it. The model takes its clock pins at the slew that the" \
+    " * specification's driver gives them, and every clock arc is moved by the" \
+    " * difference between the block's clock arrival with that driver and a top's," \
+    " * where the driver meets the lumped pin load: [join [lmap {name shift} $clock_shifts {format {%s %+.1f ps late, %+.1f ps early} $name [dict get $shift late] [dict get $shift early]}] {; }]." \
+    " * Do not derate these arcs again. */"] "\n"]
 set comment "  comment : \"Arcs carry the block's own derates. Do not derate them again.\";"
 foreach {file lines name} [list $lib_file $late_lines lakebed_det_$corner $early_file $early_lines lakebed_det_${corner}_early] {
     set text [join $lines "\n"]

@@ -40,6 +40,32 @@ if {$mode eq "func"} {
     read_sdc constraints/func_case.sdc
 }
 
+# Give each clock pin the slew of the specification's driver
+# The model writer takes a clock pin as an ideal edge, while the driver of
+# the limits slows the tree's first buffer by about 28 ps at SS. The slews
+# come from flow/view_clock_pins.tcl, which times the block with that driver.
+set clock_pins_file $views_dir/clock_pins_$corner.txt
+set clock_pins {}
+if {$mode eq "func"} {
+    set clock_pins_in [open $clock_pins_file]
+    foreach line [split [string trim [read $clock_pins_in]] "\n"] {
+        lassign $line name max_rise max_fall min_rise min_fall
+        if {![string is double -strict $min_fall]} {
+            utl::error FLW 105 "unreadable line in $clock_pins_file: $line"
+        }
+        set_input_transition -rise -max $max_rise [get_ports $name]
+        set_input_transition -fall -max $max_fall [get_ports $name]
+        set_input_transition -rise -min $min_rise [get_ports $name]
+        set_input_transition -fall -min $min_fall [get_ports $name]
+        lappend clock_pins $name
+        puts "views: clock pin $name slew $max_rise $max_fall $min_rise $min_fall ps"
+    }
+    close $clock_pins_in
+    if {[llength $clock_pins] == 0} {
+        utl::error FLW 106 "no clock pins in $clock_pins_file"
+    }
+}
+
 # Write the timing model
 # write_timing_model gives the macro the area of its cells. The model
 # takes the die's area instead, which is what the macro occupies. Its raw
@@ -74,9 +100,11 @@ if {$mode eq "func"} {
     read_sdc constraints/func_case.sdc
 }
 
-# Write the abstract and the resolved SDC once
-# The resolved SDC keeps the input drivers of the block's sign-off.
-if {$corner eq "ss"} {
+# Write the abstract and the resolved SDC of shift mode once
+# The resolved SDC keeps the input drivers of the block's sign-off. That of
+# the functional mode comes from flow/view_clock_pins.tcl, which reads the
+# constraints with their drivers, as sign-off does.
+if {$corner eq "ss" && $mode eq "shift"} {
     foreach line $driver_lines {
         eval $line
     }
