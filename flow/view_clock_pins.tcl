@@ -49,28 +49,3 @@ if {$corner eq "ss"} {
     write_sdc -no_timestamp $views_dir/lakebed_det_func.sdc
     puts "views: wrote $views_dir/lakebed_det_func.sdc"
 }
-
-# Write the nominal mean clock arrival at the registers
-# The model's clock arcs are later moved by the difference between this
-# arrival and the top's, which the specification's driver meets at a lumped
-# pin load instead of the port's wire.
-unset_timing_derate
-set arrival_file $views_dir/clock_arrival_$corner.txt
-set arrival_out [open $arrival_file w]
-foreach clock [all_clocks] {
-    set sinks [all_registers -clock_pins -clock $clock]
-    if {[llength $sinks] == 0} {
-        utl::error FLW 108 "no register clock pins of [get_name $clock]"
-    }
-    set late 0.0
-    set early 0.0
-    foreach sink $sinks {
-        set late [expr {$late + [get_property $sink arrival_max_rise]}]
-        set early [expr {$early + [get_property $sink arrival_min_rise]}]
-    }
-    set count [llength $sinks]
-    puts $arrival_out [format "%s %.3f %.3f %d" [get_name $clock] [expr {$late / $count}] [expr {$early / $count}] $count]
-    puts [format "views: %s mean nominal arrival at %d register clock pins at %s, late %.3f ps, early %.3f ps" \
-        [get_name $clock] $count $corner [expr {$late / $count}] [expr {$early / $count}]]
-}
-close $arrival_out

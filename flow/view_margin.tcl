@@ -104,77 +104,146 @@ set derated [measure_ports $ports [dict keys $resets]]
 unset_timing_derate
 set nominal [measure_ports $ports [dict keys $resets]]
 
-# Find the driver delay that a top gives each clock pin
-# The top drives the model's clock pin, a lumped load, with the
-# specification's driver, while in the block that driver meets the pin's
-# wire. A small session of its own times the driver at that load.
+# Time the specification's driver at each pin's model load
+# A top drives each model pin, a lumped load, with the specification's
+# driver, while in the block that driver meets the pin's wire, and the
+# model's scalar arcs take the pin as an ideal edge. A small session of its
+# own times one driver for each clock and input pin at the pin's capacitance.
 set limits_in [open signoff/lakebed_det.limits.toml]
 if {![regexp {\ndriver = "([^"]+)"} [read $limits_in] -> driver]} {
     utl::error FLW 109 "no port driver in signoff/lakebed_det.limits.toml"
 }
 close $limits_in
-set driver_lib [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_[string toupper $corner]_nldm_2*]] 0]
-set clock_delays {}
+set driven {}
 foreach clock [all_clocks] {
-    set name [get_name $clock]
-    set pattern [format {pin\("%s"\) \{\s*direction : input;\s*clock : true;\s*capacitance : ([0-9.]+);} $name]
+    lappend driven [get_name $clock]
+}
+dict for {port clock} $ports {
+    if {[get_property [get_ports $port] direction] eq "input"} {
+        lappend driven $port
+    }
+}
+set verilog_lines [list "module pin_drivers ([join [lmap index [lsearch -all $driven *] {format "a%d, y%d" $index $index}] {, }]);"]
+set driver_lines [list "read_lef $tech_lef" "read_lef [lindex $cell_lefs 0]" \
+    "read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_[string toupper $corner]_nldm_2*]] 0]" \
+    "read_verilog $views_dir/pin_drivers_$corner.v" "link_design pin_drivers" \
+    "create_clock -name virtual -period 1000" \
+    "set_input_delay 0 -clock virtual \[all_inputs\]" "set_input_transition 0 \[all_inputs\]"]
+set index 0
+foreach name $driven {
+    set quoted [regsub -all {[][\\^$.|?*+(){}]} $name {\\&}]
+    set pattern [format {pin\("%s"\) \{\s*direction : input;\s*(?:clock : true;\s*)?capacitance : ([0-9.]+);} $quoted]
     if {![regexp $pattern $raw_text -> load]} {
-        utl::error FLW 110 "no capacitance of the clock pin $name in $raw_file"
+        utl::error FLW 110 "no capacitance of the pin $name in $raw_file"
     }
-    set driver_tcl $views_dir/clock_driver_${corner}_$name.tcl
-    set driver_out [open $driver_tcl w]
-    puts $driver_out [join [list \
-        "read_lef $tech_lef" \
-        "read_lef [lindex $cell_lefs 0]" \
-        "read_liberty $driver_lib" \
-        "read_verilog $views_dir/clock_driver.v" \
-        "link_design clock_driver" \
-        "create_clock -name virtual -period 1000" \
-        "set_input_delay 0 -clock virtual \[get_ports a\]" \
-        "set_input_transition 0 \[get_ports a\]" \
-        "set_load $load \[get_ports y\]" \
-        "report_checks -to \[get_ports y\] -format end" \
-        "puts \"driver \[get_property \[get_pins driver/Y\] arrival_max_rise\]\""] "\n"]
-    close $driver_out
-    set verilog_out [open $views_dir/clock_driver.v w]
-    puts $verilog_out "module clock_driver (a, y);\n  input a;\n  output y;\n  $driver driver (.A(a), .Y(y));\nendmodule"
-    close $verilog_out
-    if {[catch {exec openroad -no_init -no_splash -exit -threads 1 $driver_tcl} result] \
-            || ![regexp {\ndriver ([0-9.]+)} "\n$result" -> delay]} {
-        utl::error FLW 111 "no driver delay for the clock pin $name: [string range $result end-300 end]"
-    }
-    dict set clock_delays $name $delay
-    dict set clock_loads $name $load
+    lappend verilog_lines "  input a$index;" "  output y$index;" "  $driver driver$index (.A(a$index), .Y(y$index));"
+    lappend driver_lines "set_load $load \[get_ports y$index\]"
+    incr index
+}
+lappend verilog_lines "endmodule"
+lappend driver_lines "report_checks -format end > /dev/null" \
+    "for {set index 0} {\$index < $index} {incr index} {
+        set pin \[get_pins driver\$index/Y\]
+        puts \"driver \$index \[get_property \$pin arrival_max_rise\] \[get_property \$pin arrival_max_fall\]\"
+    }"
+set verilog_out [open $views_dir/pin_drivers_$corner.v w]
+puts $verilog_out [join $verilog_lines "\n"]
+close $verilog_out
+set driver_out [open $views_dir/pin_drivers_$corner.tcl w]
+puts $driver_out [join $driver_lines "\n"]
+close $driver_out
+if {[catch {exec openroad -no_init -no_splash -exit -threads 1 $views_dir/pin_drivers_$corner.tcl} result]} {
+    utl::error FLW 111 "the pin driver session failed: [string range $result end-300 end]"
+}
+set pin_delays {}
+foreach {- index rise fall} [regexp -all -inline -line {^driver (\d+) ([0-9.]+) ([0-9.]+)$} $result] {
+    dict set pin_delays [lindex $driven $index] [list [expr {max($rise, $fall)}] [expr {min($rise, $fall)}] $rise]
+}
+if {[dict size $pin_delays] != [llength $driven]} {
+    utl::error FLW 112 "the pin driver session timed [dict size $pin_delays] of [llength $driven] pins"
 }
 
-# Work out each clock's correction
-# The block's arrival with the driver, from flow/view_clock_pins.tcl, less
-# this session's arrival at the same register clock pins and less the top's
-# driver delay. Late arcs take the late figure and early arcs the early one.
-set arrival_in [open $views_dir/clock_arrival_$corner.txt]
-set flat_arrivals [split [string trim [read $arrival_in]] "\n"]
-close $arrival_in
-set clock_shifts {}
-foreach line $flat_arrivals {
-    lassign $line name flat_late flat_early count
-    set sinks [all_registers -clock_pins -clock [get_clocks $name]]
-    if {[llength $sinks] != $count} {
-        utl::error FLW 112 "$name has [llength $sinks] register clock pins here and $count in the block timing"
+# Take the model's mean clock arrival at the registers
+proc mean_arrivals {} {
+    set means {}
+    foreach clock [all_clocks] {
+        set sinks [all_registers -clock_pins -clock $clock]
+        if {[llength $sinks] == 0} {
+            utl::error FLW 108 "no register clock pins of [get_name $clock]"
+        }
+        set late 0.0
+        set early 0.0
+        foreach sink $sinks {
+            set late [expr {$late + [get_property $sink arrival_max_rise]}]
+            set early [expr {$early + [get_property $sink arrival_min_rise]}]
+        }
+        dict set means [get_name $clock] [list [expr {$late / [llength $sinks]}] [expr {$early / [llength $sinks]}]]
     }
-    set late 0.0
-    set early 0.0
-    foreach sink $sinks {
-        set late [expr {$late + [get_property $sink arrival_max_rise]}]
-        set early [expr {$early + [get_property $sink arrival_min_rise]}]
-    }
-    set delay [dict get $clock_delays $name]
-    dict set clock_shifts $name late [expr {$flat_late - $late / $count - $delay}]
-    dict set clock_shifts $name early [expr {$flat_early - $early / $count - $delay}]
-    puts [format "views: %s driver delay %.1f ps at %s fF, clock correction late %+.1f ps, early %+.1f ps" \
-        $name $delay [dict get $clock_loads $name] [dict get $clock_shifts $name late] [dict get $clock_shifts $name early]]
+    return $means
 }
-if {[dict size $clock_shifts] != [llength [all_clocks]]} {
-    utl::error FLW 113 "no clock correction for every clock"
+set model_arrivals [mean_arrivals]
+
+# Time the block with the specification's drivers
+# The driving cells take the place of the clock pins' slews. The derates
+# stay off, so that these are nominal figures like the model's.
+foreach line [regexp -all -inline -line {^set_driving_cell .*$} $sdc_text] {
+    eval $line
+}
+set driven_block [measure_ports $ports [dict keys $resets]]
+set block_arrivals [mean_arrivals]
+
+# Work out each pin's boundary correction
+# A top reads a port's check from the model's nominal slack and the driver
+# delays at the clock pin and the data pin. The correction is that reading
+# less the block's nominal slack with the drivers, so that it holds the
+# driver's effect on the block's wires and first cells. The clock-tree arcs
+# move by the mean arrival at the registers in the same way. The resets
+# take none: their arcs hold the derated path to the bound, which a top
+# reads within a few picoseconds of the block.
+set clock_shifts {}
+dict for {name arrivals} $block_arrivals {
+    lassign [dict get $pin_delays $name] - - delay
+    lassign [dict get $model_arrivals $name] model_late model_early
+    lassign $arrivals block_late block_early
+    dict set clock_shifts $name late [expr {$block_late - $model_late - $delay}]
+    dict set clock_shifts $name early [expr {$block_early - $model_early - $delay}]
+    puts [format "views: %s driver delay %.1f ps, clock-tree correction late %+.1f ps, early %+.1f ps" \
+        $name $delay [dict get $clock_shifts $name late] [dict get $clock_shifts $name early]]
+}
+set boundary {}
+dict for {port clock} $ports {
+    set clock_delay [lindex [dict get $pin_delays $clock] 2]
+    set input [expr {[get_property [get_ports $port] direction] eq "input"}]
+    foreach delay {max min} {
+        if {$port in [dict keys $resets]} {
+            continue
+        }
+        set model [dict get $nominal $port $delay]
+        set block [dict get $driven_block $port $delay]
+        if {[llength $model] == 0 || [llength $block] == 0} {
+            utl::error FLW 114 "no $delay path through $port with the drivers"
+        }
+        if {$input && $delay eq "max"} {
+            lassign [dict get $pin_delays $port] data_late
+            dict set boundary $port setup [expr {[lindex $model 1] + $clock_delay - $data_late - [lindex $block 1]}]
+        } elseif {$input} {
+            lassign [dict get $pin_delays $port] - data_early
+            dict set boundary $port hold [expr {[lindex $model 1] + $data_early - $clock_delay - [lindex $block 1]}]
+        } else {
+            dict set boundary $port [expr {$delay eq "max" ? "late" : "early"}] \
+                [expr {[lindex $block 0] - [lindex $model 0] - $clock_delay}]
+        }
+    }
+}
+foreach key {setup hold late early} {
+    set values {}
+    dict for {port correction} $boundary {
+        if {[dict exists $correction $key]} {
+            lappend values [dict get $correction $key]
+        }
+    }
+    puts [format "views: %s boundary correction from %+.1f to %+.1f ps over %d pins" $key \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
 }
 
 # Work out each port's margin
@@ -228,32 +297,33 @@ foreach line [split $raw_text "\n"] {
     }
     regexp {timing_type : (\w+);} [join $group "\n"] -> type
     set margin [expr {[dict exists $margins $port] ? [dict get $margins $port] : {}}]
-    set shift [expr {[dict exists $ports $port] ? [dict get $clock_shifts [dict get $ports $port]] : {}}]
+    set correction [expr {[dict exists $boundary $port] ? [dict get $boundary $port] : {}}]
     switch -glob -- $type {
         setup_* {
             set key [expr {[dict exists $margin reset] ? "reset" : "setup"}]
             set amount [dict get $margin $key]
-            if {$key eq "reset"} {
+            if {$key eq "setup"} {
+                set amount [expr {$amount + [dict get $correction setup]}]
+            } else {
                 set worst -1e9
                 foreach {- value} [regexp -all -inline {values\("([-0-9.]+)"\)} [join $group "\n"]] {
                     set worst [expr {max($worst, $value)}]
                 }
                 set amount [expr {$amount - $worst}]
-            } else {
-                set amount [expr {$amount - [dict get $shift early]}]
             }
             set late_group [shift_tables $group {rise_constraint fall_constraint} $amount]
             set early_group $late_group
         }
         hold_* {
-            set amount [expr {[dict get $margin hold] + [dict get $shift late]}]
+            set amount [expr {[dict get $margin hold] + [dict get $correction hold]}]
             set late_group [shift_tables $group {rise_constraint fall_constraint} $amount]
             set early_group $late_group
         }
         rising_edge {
-            set late_group [shift_tables $group {cell_rise cell_fall} [expr {[dict get $margin late] + [dict get $shift late]}]]
+            set late_group [shift_tables $group {cell_rise cell_fall} \
+                [expr {[dict get $margin late] + [dict get $correction late]}]]
             set early_group [shift_tables $group {cell_rise cell_fall} \
-                [expr {[dict get $shift early] - [dict get $margin early]}]]
+                [expr {[dict get $correction early] - [dict get $margin early]}]]
         }
         max_clock_tree_path {
             set late_group [shift_tables $group {cell_rise cell_fall} [dict get $clock_shifts $port late]]
@@ -274,6 +344,16 @@ foreach line [split $raw_text "\n"] {
 }
 
 # Say in the model what was added
+proc boundary_range {key} {
+    upvar boundary boundary
+    set values {}
+    dict for {port correction} $boundary {
+        if {[dict exists $correction $key]} {
+            lappend values [dict get $correction $key]
+        }
+    }
+    return [format "%+.1f to %+.1f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
 set largest {}
 foreach key {setup hold late early reset} {
     set values {}
@@ -298,9 +378,13 @@ set note [join [list \
     " * read them with read_liberty -max and -min. The reset setup arcs hold" \
     " * the derated path and setup time without the clock latency, because" \
     " * their bound ignores it. The model takes its clock pins at the slew that the" \
-    " * specification's driver gives them, and every clock arc is moved by the" \
-    " * difference between the block's clock arrival with that driver and a top's," \
-    " * where the driver meets the lumped pin load: [join [lmap {name shift} $clock_shifts {format {%s %+.1f ps late, %+.1f ps early} $name [dict get $shift late] [dict get $shift early]}] {; }]." \
+    " * specification's driver ($driver) gives them. Every port arc is then moved by" \
+    " * the difference between the block's nominal timing with that driver on each" \
+    " * input and a top's, which adds the driver's delay into this model's pin" \
+    " * load: setup from [boundary_range setup], hold from [boundary_range hold], late" \
+    " * output from [boundary_range late] and early output from [boundary_range early] ps." \
+    " * The reset arcs take no such correction. The clock-tree arcs move by the mean clock arrival" \
+    " * at the registers: [join [lmap {name shift} $clock_shifts {format {%s %+.1f ps late, %+.1f ps early} $name [dict get $shift late] [dict get $shift early]}] {; }]." \
     " * Do not derate these arcs again. */"] "\n"]
 set comment "  comment : \"Arcs carry the block's own derates. Do not derate them again.\";"
 foreach {file lines name} [list $lib_file $late_lines lakebed_det_$corner $early_file $early_lines lakebed_det_${corner}_early] {
