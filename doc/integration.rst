@@ -7,9 +7,11 @@ place it, feed its M7 supply straps from your M8 straps, drive its two clocks
 and meet its port budgets. The ports and registers are described in the
 Lakebed-DET interface, and the behaviour in the Lakebed-DET specification.
 
-The views and figures below belong to release 1.0, the build that ``make
+The views and figures below belong to release 1.0.1, the build that ``make
 signoff`` made from an empty build folder on a clean checkout of commit
-``4a591c9`` (the run record Release 1.0).
+``a02b377`` (the run record Release 1.0.1). Its layout, DEF and GDS are
+those of release 1.0. Its Liberty models, abstract and resolved functional
+SDC are new.
 
 Hand-off views
 --------------
@@ -42,8 +44,9 @@ Hand-off views
        25 C) and FF (0.77 V, 0 C), with the late clock-to-output delays.
        Read each with ``read_liberty -max`` for setup. Times are in ps and
        capacitances in fF. The models leave out the input driving cells,
-       because your timing adds the driver of each input. Their ``area`` is
-       the die's, 21,522.996 um2.
+       because your timing adds the driver of each input, but their arcs
+       are calibrated for the specification's driver (section Timing
+       margin). Their ``area`` is the die's, 21,522.996 um2.
    * - ``lakebed_det_ss_early.lib``, ``lakebed_det_tt_early.lib``, ``lakebed_det_ff_early.lib``
      - The same Liberty models with the early clock-to-output delays. Read
        each with ``read_liberty -min`` beside its late model for hold. A
@@ -77,6 +80,16 @@ early and late on cells and nets, 10% on the SRAMs), so you must not derate
 them again. Each model says in its header how much was added. The setup arcs
 of ``rst_n`` and ``reg_rst_n`` hold the path and setup time to the
 synchronizers without the clock latency, because their bound ignores it.
+
+A Liberty model's arcs are single values, so they cannot follow the slew
+and the wire that your driver meets at each pin. The models are therefore
+calibrated for a ``BUFx2_ASAP7_75t_R`` with no input slew on every input,
+the driver of the block's own sign-off. The clock pins are taken at the slew
+that this driver gives them (143 ps rising and 107 ps falling on ``clk`` at
+SS), and every port arc is moved by the difference between the block timed
+with this driver and a top that adds the driver's delay into the model's
+pin capacitance. If your driver is much stronger or weaker, the correction
+in the model's header no longer applies, so time the ports flat.
 
 The folder also holds the log of each session that wrote the views,
 ``func_no_drivers.sdc`` and ``shift_no_drivers.sdc``, the copies of the
@@ -171,7 +184,8 @@ Clocks and resets
 ``clk`` and ``reg_clk`` are asynchronous to each other. The block's clock
 trees start at the two clock pins, and each Liberty model gives the insertion
 delay from the pin to the register clock pins as ``min_clock_tree_path`` and
-``max_clock_tree_path``. The table gives them for the rising edge.
+``max_clock_tree_path``, taken at the clock-pin slew of the specification's
+driver. The table gives them for the rising edge.
 
 .. list-table::
    :header-rows: 1
@@ -185,15 +199,15 @@ delay from the pin to the register clock pins as ``min_clock_tree_path`` and
    * - ``clk``
      - 937.5 MHz
      - 17.3 to 17.8
-     - 333 to 436
-     - 245 to 317
-     - 193 to 247
+     - 337 to 450
+     - 239 to 317
+     - 184 to 244
    * - ``reg_clk``
      - 200 MHz
      - 4.2 to 4.6
-     - 141 to 164
-     - 100 to 116
-     - 76 to 88
+     - 133 to 160
+     - 94 to 112
+     - 70 to 84
 
 In shift mode both clocks run at 100 MHz.
 
@@ -330,9 +344,11 @@ Timing margin
 with the drivers and loads of the limits, and compares the worst boundary
 slack of each port group and reset with the flat block on its extracted
 database, for setup and hold at SS, TT and FF (``scripts/top_timing.sh``,
-the run record Views timed in a top). That record gives the differences
-that remain and the checks that still fail. Time the block's ports flat
-with its netlist and SPEF before tape-out.
+the run record Views timed in a top). With the specification's driver the
+models read every port group at most 4.4 ps better and at most 14.5 ps worse
+than the flat block, and the resets at most 5.0 ps better. The script fails
+on a reading more than 6 ps better or 40 ps worse. Time the block's ports
+flat with its netlist and SPEF before tape-out.
 
 The sign-off of this build gave +7.3 ps of setup slack at SS and +11.3 ps of
 hold slack at FF inside the block (``runs/signoff.csv``). Flat timing of an
@@ -364,18 +380,19 @@ The block's own sign-off leaves the following to you.
   GDS's metal and vias to the cells' pins and extracted no device.
 - Antennas. The platform has no antenna rules, and no antenna check ran.
 - DRC markers of 15 rules that stock ASAP7 blocks break too. Sign-off counts
-  them without judging them, 15,898 to 17,799 in each draw of windows (the
-  run record Other draws of the DRC check), most of them in the via rules
+  them without judging them, 15,903 to 17,799 in each draw of windows on
+  the release GDS (the run record Other draws of the DRC check), most of them in the via rules
   ``V4.M5.AUX.2``, ``V6.M7.AUX.2`` and ``V2.M3.AUX.2``.
 - DRC of 36 windows. Sign-off runs the DRC deck on 46 windows that it draws
-  from a grid of 19 x 12 windows of 9.54 x 9.90 um over the die. The default
-  draw and 30 other draws on the same GDS reached 192 of the 228 windows and
-  judged no marker there. The deck never ran on the 36 windows below (15.8%
+  from a grid of 19 x 12 windows of 9.54 x 9.90 um over the die. On the GDS
+  of this release the default draw and 30 other draws (``--seed 1`` to
+  ``30``) reached 192 of the 228 windows and judged no marker there. These
+  are the same 192 windows as on the earlier ``f881822`` build's GDS. The deck never ran on the 36 windows below (15.8%
   of the die), so none of its rules has been applied there.
 
 The table of windows was printed by ``scripts/drc_windows.py`` from the
-output folders of the 31 draws and the final DEF (the run record Other draws
-of the DRC check, section Windows never drawn). Coordinates are in um from the
+output folders of the 31 draws on the release GDS and the final DEF (the run
+record Other draws of the DRC check, section Draws on the release GDS). Coordinates are in um from the
 south-west corner of the die, and the share is the part of the window's area
 that lies over an SRAM.
 

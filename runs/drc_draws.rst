@@ -146,3 +146,45 @@ and with the grid given as 12 columns by 19 rows (folder paths shortened):
    drc_windows: FAIL, bad_draw/drc/window0.gds: truncated record header at byte 3999998
    drc_windows: FAIL, no_report: no report.json
    drc_windows: FAIL, DIR_2/drc/window0.gds: vias from (66.132, 68.688) to (76.896, 79.812) do not fit one grid cell
+
+Draws on the release GDS
+------------------------
+
+The draws above ran on the GDS of the ``f881822`` build. Release 1.0 drops
+the ECO's chain-0 buffer, so its GDS differs from that one, and the seeded
+draws were run again on it. The GDS was the build of ``4a591c9``
+(``7_eco.gds``, SHA-256 beginning ``aaee88e0``, and ``f28ae72e`` by
+``scripts/gds_digest.py`` with its dates zeroed), which the layout
+comparison of release 1.0.1 shows to be the layout of that release too.
+Seeds 1 to 30 ran three at a time from a checkout of ``6e1e259``, each with
+its own output folder, on 25 December from 17:13 to 18:35 UTC::
+
+    signoff run signoff/lakebed_det.toml --only drc --seed N -j 4 --out DIR
+
+All 30 passed, in 419 to 621 s each:
+
+.. code-block:: none
+
+   PASS  drc          3 of 3 items passed, 450 s
+           note: the deck ran on 46 of the die's 228 windows; --seed draws others
+           note: 16424 markers lie in 15 rules that stock blocks break too, and are not judged
+
+The unjudged markers in those 15 rules ranged from 15,903 to 17,799 a draw,
+and the release build's default draw had 16,501. ``scripts/drc_windows.py``
+then read the release build's default draw and the 30 new folders, with the
+release DEF (2 minutes 40 seconds with four jobs, folder paths shortened):
+
+.. code-block:: none
+
+   drc_windows: DIR_6, 46 windows, 154 drawn so far
+   drc_windows: DIR_12, 46 windows, 182 drawn so far
+   drc_windows: DIR_18, 46 windows, 188 drawn so far
+   drc_windows: DIR_30, 46 windows, 192 drawn so far
+   drc_windows: 31 draws, 192 of 228 windows drawn (84.2%), 36 never drawn (15.8%), 27 of them more than half over an SRAM
+
+The map of draw counts is the same, window for window, as that of the
+``f881822`` GDS in the section Windows never drawn, so each seed draws the
+same windows on both layouts. The 36 windows never drawn are the same, and
+the list in the Lakebed-DET integration, section What you must check at the
+SoC, stands. More seeds on the same GDS would add about one window in five
+draws, as before, and were not run.

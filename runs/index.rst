@@ -357,3 +357,23 @@ OpenROAD, with the utilization of the core in parentheses.
      - not run
      - not run
      - 11,329 (57%)
+   * - Seeded DRC draws 1 to 30 on the release 1.0 GDS
+     - Other draws of the DRC check
+     - sign-off ``drc`` only, 30 of 30 passed; 192 of 228 windows drawn
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0 judged
+     - 11,329 (57%)
+   * - Liberty models with derate margin and driver calibration, views of
+       the release 1.0 database, scripts of ``a02b377``
+     - Views timed in a top
+     - project script ``top_timing`` passed at SS, TT and FF, both
+       negative runs failed as they must
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 11,329 (57%)

@@ -1,17 +1,19 @@
 Views timed in a top
 ====================
 
-The Liberty models of the hand-off now carry the block's own derates, and
-``scripts/top_timing.sh`` checks every model against the flat block for
-setup and hold at SS, TT and FF. The run below was made on commit
-``17a8cbb`` with the release 1.0 database, SPEF, DEF, netlist and GDS
-(``7_eco.*``) linked into ``build/flow``. ``flow/views.tcl`` ran at SS and
-TT side by side (88 s and 80 s) and then at FF (75 s), four threads each.
-``make -f scripts/scripts.mk top_timing`` (120 s) and
-``top_timing-negative`` (84 s) then ran side by side with
-``SCRIPTS_VIEWS=build/flow/views``. The abstract LEF came out identical to
-that of release 1.0. The resolved functional SDC holds the same lines, but
-the two derate lines of ``fakeram_256x64`` are written in another order.
+The Liberty models of the hand-off carry the block's own derates and are
+calibrated for the specification's driver, and ``scripts/top_timing.sh``
+checks every model against the flat block for setup and hold at SS, TT and
+FF, resets included. The final run below was made on commit ``a02b377``
+with the release 1.0 database, SPEF, DEF, netlist and GDS (``7_eco.*``)
+linked into ``build/flow``. ``flow/view_clock_pins.tcl`` and
+``flow/views.tcl`` ran at SS, TT and FF side by side, four threads each,
+about 2 minutes in all, and ``make top_timing`` (110 s) and
+``top_timing-negative`` (85 s) then ran one after the other. The release
+build of ``a02b377`` repeats both (the run record Release 1.0.1). The
+models were reached in three steps, each recorded below: the derate margin
+(commit ``17a8cbb``), the clock pins' slew (``0d92824``) and the
+calibration of every port arc (``a02b377``).
 
 What write_timing_model does
 ----------------------------
@@ -52,15 +54,16 @@ worst path of each gives the margin below.
 =============== ==================================================== ======= ======= =======
 Arc             Margin                                               SS      TT      FF
 =============== ==================================================== ======= ======= =======
-Setup           nominal less derated setup slack, added              34.4    23.7    17.6
-Hold            nominal less derated hold slack, added               32.2    22.6    17.2
-Late output     derated less nominal late arrival, added             39.6    28.4    21.8
-Early output    nominal late less derated early arrival, taken off   76.2    46.8    38.5
+Setup           nominal less derated setup slack, added              36.2    24.6    18.1
+Hold            nominal less derated hold slack, added               34.0    23.5    17.7
+Late output     derated less nominal late arrival, added             41.7    29.5    22.5
+Early output    nominal late less derated early arrival, taken off   78.6    48.4    39.5
 Reset           bound less derated slack, replacing the arc          61.2    41.6    30.8
 =============== ==================================================== ======= ======= =======
 
-The figures are the largest of each kind in ps, as the views logs print
-them. The setup margin thus holds the late data and the early capture
+The figures are the largest of each kind in ps, as the views logs of the
+final run print them, with the clock pins at the driver's slew. Without
+those slews (``17a8cbb``) they were up to 2 ps smaller. The setup margin thus holds the late data and the early capture
 clock, and the hold margin the early data and the late capture clock. An
 early output is the late table less the nominal spread between the late and
 early path and the early derate. The reset arcs are set to the derated path
@@ -78,24 +81,121 @@ usual form of early and late timing in an SoC flow, and every STA reads it.
 The top session of ``scripts/top_timing.tcl`` sets the SDC's cell derate
 back to 1.0 on the model, so that its arcs are derated only once.
 
+Clock pins and drivers
+----------------------
+
+With the derate margin alone the top still failed at SS and TT (the
+section Derate margin alone below). The model's arcs are single values, and
+they take every pin as an ideal edge. In the top the limits'
+``BUFx2_ASAP7_75t_R`` drives the model's lumped pin capacitance (17.3 fF on
+``clk``), while in the flat block it drives the port's wire, and its slew
+slows the first cells behind the pin. Two steps now close that gap.
+
+First, ``flow/view_clock_pins.tcl`` times the block with the functional
+constraints as sign-off reads them, drivers included, in a session of its
+own for each corner. It writes the slew that the driver gives each clock
+pin, and at SS the resolved functional SDC. ``flow/views.tcl`` sets those
+slews on the clock pins with ``set_input_transition`` before
+``write_timing_model``:
+
+.. code-block:: none
+
+   views: clock pin clk slew 142.978 107.488 138.213 103.643 ps
+   views: clock pin reg_clk slew 36.929 29.695 32.416 26.287 ps
+
+This moved every ``clk`` arc by about 35 ps at SS, more than the 20 ps that
+the top had read early, because the top's driver delay into the lumped
+17.3 fF is longer than the flat block's into the distributed wire. In that
+state (``0d92824``) the top read input hold up to 14.6 ps better at SS.
+
+Second, the margin step times the specification's driver at each clock and
+input pin's capacitance in a small OpenROAD session of its own, then applies
+the SDC's driving cells in the views session and times every port again,
+nominal. Each port arc is moved by what a top would read, the model's
+nominal slack or arrival with the driver delays at its clock and data pins,
+less the block's nominal figure with the drivers. The clock-tree arcs move
+by the mean nominal arrival at the register clock pins in the same way. The
+resets take no correction, because their arcs hold the derated path to the
+bound, which the top reads within 5 ps:
+
+.. code-block:: none
+
+   views: clk driver delay 74.8 ps, clock-tree correction late -28.9 ps, early -30.8 ps
+   views: reg_clk driver delay 32.3 ps, clock-tree correction late -18.2 ps, early -20.1 ps
+   views: setup boundary correction from +1.5 to +12.8 ps over 222 pins
+   views: hold boundary correction from -15.5 to -3.6 ps over 222 pins
+   views: late boundary correction from -28.9 to -18.2 ps over 189 pins
+   views: early boundary correction from -30.8 to -20.1 ps over 189 pins
+
+Note that a model calibrated this way holds for the specification's driver.
+A much stronger or weaker driver at the SoC changes the correction. The
+model's header names the driver and gives the ranges.
+
+The resolved functional SDC now comes from the session with the drivers,
+so its reference registers are those that sign-off's ``at_mean_arrival``
+picks. For ``clk`` that is ``u_coef.coefficient_set[897]$_DFF_P_/CLK``.
+Release 1.0 wrote it without the drivers, which picked
+``u_bmu.branch_error[64]$_DFF_P_/CLK``.
+
 Tolerance and bound
 -------------------
 
-A check may read at most 6 ps better than the flat block. An input's driver
-sees the model's lumped pin capacitance instead of the port's wire, which
-the reset checks show directly, because their arcs hold no clock term. They
-read 5.0 ps better at SS, 3.2 ps at TT and 2.0 ps at FF. The load tables of
-the outputs add under 0.5 ps of interpolation between their 2.88 and
-5.76 fF points.
+A check may read at most 6 ps better than the flat block. The resets carry
+no boundary correction, and their arcs read the driver's lumped load
+directly, 5.0 ps better at SS, 3.2 ps at TT and 2.0 ps at FF. Each port's
+correction is taken at its own worst path, and a group's worst path in the
+top can be another port's, which left up to 4.4 ps in the run below. The
+load tables of the outputs add under 0.5 ps of interpolation between their
+2.88 and 5.76 fF points.
 
-A check may read at most 40 ps worse, the largest margin added at any
-corner (39.6 ps, late clock-to-output at SS). Each port's margin comes from
-its worst path and is applied to all its arcs, rise and fall alike, so the
-model can read worse than the flat block by up to that margin but not by
-more.
+A check may read at most 40 ps worse. Each port's margin comes from its
+worst path and is applied to all its arcs, rise and fall alike, so the
+model can read worse than the flat block by up to that margin. The bound
+was set at the largest margin of the first run (39.6 ps, late
+clock-to-output at SS). With the clock pins' slews the largest margin is
+41.7 ps, so the bound is now 1.7 ps below it. The largest reading worse
+than the flat block in the run below is 14.5 ps.
 
 Results
 -------
+
+Positive differences read better than the flat block.
+
+=========== ===== ======= ======= ======= ======= ======= ======= ======= ======= =======
+Ports       Check SS top  SS flat SS diff TT top  TT flat TT diff FF top  FF flat FF diff
+=========== ===== ======= ======= ======= ======= ======= ======= ======= ======= =======
+smp_* in    setup   254.5   250.9    +3.6   373.2   371.9    +1.3   438.7   438.5    +0.2
+smp_* in    hold     65.7    66.1    -0.4    43.3    43.8    -0.5    33.1    33.4    -0.4
+rdb_in in   setup    99.9    96.3    +3.7   217.8   216.5    +1.4   280.0   279.9    +0.1
+rdb_in in   hold     75.8    76.2    -0.4    44.3    44.7    -0.4    32.2    32.7    -0.5
+reg_* in    setup  2043.1  2039.4    +3.7  2141.8  2140.3    +1.6  2200.1  2199.6    +0.5
+reg_* in    hold     65.0    64.9    +0.1    42.2    42.2    +0.0    27.3    27.2    +0.2
+dec_* out   setup   310.5   308.6    +1.9   401.6   399.4    +2.2   452.6   450.3    +2.3
+dec_* out   hold    127.0   141.5   -14.5    82.5    90.1    -7.6    55.8    60.3    -4.5
+rdb_out out setup    34.4    30.0    +4.4   154.0   151.6    +2.4   225.4   223.1    +2.3
+rdb_out out hold    128.5   138.2    -9.7    83.0    88.6    -5.6    54.9    58.7    -3.8
+reg_* out   setup  2150.2  2147.0    +3.2  2221.9  2218.7    +3.1  2262.0  2259.1    +2.9
+reg_* out   hold    105.3   114.3    -9.0    68.5    73.6    -5.1    46.4    49.7    -3.3
+rst_n       setup  1009.3  1004.3    +5.0  1028.4  1025.1    +3.2  1037.1  1035.2    +2.0
+reg_rst_n   setup  1001.9   996.9    +5.0  1022.7  1019.6    +3.1  1034.2  1032.2    +1.9
+=========== ===== ======= ======= ======= ======= ======= ======= ======= ======= =======
+
+.. code-block:: none
+
+   top_timing: ss within 6.0 ps better and 40.0 ps worse than the flat block
+   top_timing: tt within 6.0 ps better and 40.0 ps worse than the flat block
+   top_timing: ff within 6.0 ps better and 40.0 ps worse than the flat block
+   top_timing: PASS, the models time every group and reset at ss tt ff within 6 ps better and 40 ps worse than the flat block
+
+The early clock-to-output reads up to 14.5 ps worse at SS, because it is
+the late table less the nominal spread and early derate of each port's
+worst path.
+
+Derate margin alone
+-------------------
+
+With the derate margin of commit ``17a8cbb`` and ideal clock pins, the top
+read as follows. The FF models passed every check, and SS and TT failed.
 
 =========== ===== ======= ======= ======= ======= ======= ======= ======= ======= =======
 Ports       Check SS top  SS flat SS diff TT top  TT flat TT diff FF top  FF flat FF diff
@@ -116,90 +216,62 @@ rst_n       setup  1009.3  1004.3    +5.0  1028.4  1025.1    +3.2  1037.1  1035.
 reg_rst_n   setup  1001.9   996.9    +5.0  1022.7  1019.6    +3.1  1034.2  1032.2    +1.9
 =========== ===== ======= ======= ======= ======= ======= ======= ======= ======= =======
 
-The FF models pass every check within 4.9 ps. At SS and TT the script
-fails, with these lines:
-
-.. code-block:: none
-
-   top_timing: FAIL, ss hold smp_* reads 22.4 ps better than the flat block, over the tolerance of 6.0 ps
-   top_timing: FAIL, ss hold rdb_in reads 29.2 ps better than the flat block, over the tolerance of 6.0 ps
-   top_timing: FAIL, ss hold reg_in reads 11.0 ps better than the flat block, over the tolerance of 6.0 ps
-   top_timing: FAIL, ss setup dec_* reads 10.3 ps better than the flat block, over the tolerance of 6.0 ps
-   top_timing: FAIL, ss setup rdb_out reads 20.1 ps better than the flat block, over the tolerance of 6.0 ps
-   top_timing: FAIL, tt hold smp_* reads 6.1 ps better than the flat block, over the tolerance of 6.0 ps
-   top_timing: FAIL, tt hold rdb_in reads 11.8 ps better than the flat block, over the tolerance of 6.0 ps
-   top_timing: FAIL, tt hold reg_in reads 6.3 ps better than the flat block, over the tolerance of 6.0 ps
-   top_timing: ff within 6.0 ps better and 40.0 ps worse than the flat block
-   top_timing: FAIL, 2 of the 3 corners differ from the flat block or did not run
-
-The failures share one cause. At SS every ``clk`` input reads worse for
-setup and better for hold, and every ``clk`` output better for setup and
-worse for hold, by about 17 to 29 ps, as if the top's ``clk`` arrived about
-20 ps earlier than the flat block's. The model's arcs start from an ideal
-edge at the clock pin. In the top the limits' ``BUFx2_ASAP7_75t_R`` drives
-the model's 17.3 fF pin with a 127.5 ps slew in 54.7 ps early and 60.4 ps late,
-and in the flat block it drives the port's wire and the first clock buffer,
-whose delay grows with that slew. The effect scales with the cell delays,
-so it is largest at SS and under 5 ps at FF, and it is smaller on
-``reg_clk``. The margin does not hold it yet. Placing the driver on the clock
-pins in the views session moved the ``clk`` outputs by 88.4 ps at SS and
-28.1 ps at FF, but the driver's own delay, which the top adds itself, could
-not be separated from the slew's effect in that session, so no correction
-was applied. Until one is, time the ports flat at SS and TT.
+At SS every ``clk`` input read worse for setup and better for hold, and
+every ``clk`` output better for setup and worse for hold, as if the top's
+``clk`` arrived about 20 ps earlier than the flat block's. The flat
+reference registers of that run were those of the SDC written without the
+drivers, so its flat figures differ slightly from the final run's.
 
 Before the margin
 -----------------
 
-The earlier run compared setup at SS and hold at FF only, with the raw
-models and a tolerance of 44 ps at SS and 25 ps at FF. Positive differences
-read better than the flat block.
+Release 1.0 compared setup at SS and hold at FF only, with the raw models
+and a tolerance of 44 ps at SS and 25 ps at FF. The columns marked now give
+the final run. Positive differences read better than the flat block.
 
 =========== ======================= ======================= ===================== =====================
 Ports       SS setup, before (ps)   SS setup, now (ps)      FF hold, before (ps)  FF hold, now (ps)
 =========== ======================= ======================= ===================== =====================
-smp_* in    +17.6                   -16.8                   +15.8                 -0.2
-rdb_in in   +8.8                    -23.2                   +18.4                 +2.3
-reg_* in    +5.5                    -3.0                    +10.8                 +4.0
-dec_* out   +9.5                    +10.3                   +17.9                 +4.9
-rdb_out out +19.6                   +20.1                   +11.0                 +3.3
-reg_* out   -1.1                    -0.4                    +9.6                  +2.6
+smp_* in    +17.6                   +3.6                    +15.8                 -0.4
+rdb_in in   +8.8                    +3.7                    +18.4                 -0.5
+reg_* in    +5.5                    +3.7                    +10.8                 +0.2
+dec_* out   +9.5                    +1.9                    +17.9                 -4.5
+rdb_out out +19.6                   +4.4                    +11.0                 -3.8
+reg_* out   -1.1                    +3.2                    +9.6                  -3.3
 =========== ======================= ======================= ===================== =====================
 
-The output rows before the margin had the SDC's derates on the model's
-clock-to-output arcs at the top, and the current ones carry the margin
-instead, so the two agree at SS setup, where the clock pin's effect remains.
+The output rows of release 1.0 had the SDC's derates on the model's
+clock-to-output arcs at the top. The top session now sets the cell derate
+back to 1.0 on the model, whose arcs carry the margin.
 
 Negative runs
 -------------
 
 ``make top_timing-negative`` runs SS only, once with the FF models given as
-the SS ones and once with the raw SS model. Both failed as they must:
+the SS ones and once with the raw SS model, which has neither the margin
+nor the calibration. Both failed as they must:
 
 .. code-block:: none
 
    top_timing: FAIL, 12 checks at ss differ from the flat block beyond the tolerance or the bound
    top_timing-negative: PASS, the script failed the FF model at SS
-   top_timing: FAIL, 13 checks at ss differ from the flat block beyond the tolerance or the bound
-   top_timing: FAIL, ss setup smp_* reads 17.6 ps better than the flat block, over the tolerance of 6.0 ps
-   top_timing: FAIL, ss hold smp_* reads 52.2 ps better than the flat block, over the tolerance of 6.0 ps
-   top_timing: FAIL, ss setup rdb_in reads 8.8 ps better than the flat block, over the tolerance of 6.0 ps
+   top_timing: FAIL, ss setup smp_* reads 52.5 ps better than the flat block, over the tolerance of 6.0 ps
+   top_timing: FAIL, ss hold smp_* reads 16.7 ps better than the flat block, over the tolerance of 6.0 ps
+   top_timing: FAIL, ss setup rdb_in reads 50.0 ps better than the flat block, over the tolerance of 6.0 ps
    top_timing-negative: PASS, the script failed the raw SS model
-
-The raw model read every group better than the flat block at SS, by up to
-58.6 ps on the ports and 379.8 ps on ``rst_n``.
 
 Abstract
 --------
 
-``scripts/lef_check.tcl`` was not rerun, because the abstract is identical
-to that of release 1.0. Its checks and their negative run are described in
-the run record Release 1.0.
+The abstract's pin cut-outs, ``lef_check`` and the routed top are in the
+run record Abstract routed in a top.
 
 Not checked
 -----------
 
-- The clock pin's effect at SS and TT, which fails the check as above.
 - The scan ports, which serve shift mode and have no model.
 - The top has no wires. A real top adds its own wire on every port.
-- The clock tree path arcs (``min_clock_tree_path``, ``max_clock_tree_path``)
-  keep the writer's nominal values.
+- Drivers other than the specification's ``BUFx2_ASAP7_75t_R``. The
+  calibration holds for that driver only.
+- The clock-tree arcs were moved by the mean arrival at the register clock
+  pins, and no check reads them.
