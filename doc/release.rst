@@ -1,5 +1,66 @@
-Lakebed-DET release 1.0
-=======================
+Lakebed-DET releases
+====================
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is the build of commit ``a02b377``. It keeps the layout of
+release 1.0 and changes the views. ``make signoff`` on a clean checkout of
+that commit rebuilds the block from the RTL to the GDS, and its final DEF
+equals that of release 1.0 byte for byte and its GDS equals it apart from
+the stream dates (``make layout_compare``). The build and its sign-off are
+in the run record Release 1.0.1.
+
+What changed
+~~~~~~~~~~~~
+
+- The Liberty models carry the block's own derates, which
+  ``write_timing_model`` leaves out, and say so in their header. You must
+  not derate them again. Each corner has a late model for setup
+  (``lakebed_det_<corner>.lib``) and an early one for hold
+  (``lakebed_det_<corner>_early.lib``), because a model holds one
+  clock-to-output table per output.
+- The models are written with the clock pins at the slew of the
+  specification's driver, and every port arc is calibrated for that driver
+  (``BUFx2_ASAP7_75t_R``) at the model's pin load. A top now reads every
+  port group at SS, TT and FF within 4.4 ps better and 14.5 ps worse than
+  the flat block, and the resets within 5.0 ps better (the run record Views
+  timed in a top). ``top_timing`` checks setup and hold at all three corners
+  and the resets, and fails beyond 6 ps better or 40 ps worse.
+- The abstract leaves every signal pin open on its layer, 0.072 um around
+  the pin, and obstructs M1 to M7 over the rest of the die. ``top_route``
+  routes a small top with a driver or load at every signal pin and checks
+  that every pin is connected with no DRC marker and no open (the run record
+  Abstract routed in a top).
+- The resolved functional SDC is written with the drivers in place, as
+  sign-off reads the constraints, so its reference registers are sign-off's.
+- ``clock_slew`` measures the clock tree in every mode and corner and ends
+  in NOT APPLICABLE where no SDC sets a limit, instead of PASS. Its worst pin
+  is 154.6 ps at SS at ``clkbuf_0_clk/A`` (the run record Clock-tree slew at
+  release 1.0).
+- The seeded DRC draws ran again on the release GDS and reached the same
+  192 windows. The list of the 36 never drawn is unchanged.
+- Draw 1 mutants 108 and 109 are proved equivalent by ``make formal``.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- Timing through the SRAMs, the power and the IR drop rest on the
+  typical-only SRAM views and are estimates. The SRAM cells of the GDS are
+  empty.
+- The DRC deck has never run on 36 windows (15.8% of the die), 27 of them
+  more than half over an SRAM.
+- The block places 67,748 standard cells, against the early estimate of
+  about 50,000.
+- The Liberty models hold for the specification's driver. A much stronger
+  or weaker driver changes their calibration, so time the ports flat.
+- The two reset-term mutants of draws 3 and 4 are argued, not proved.
+- The bus pins are centred 1.63 um east of the midpoint between the north
+  macros.
+- No SDC limits clock-path slew, and the clock tree was not changed.
+
+Release 1.0
+-----------
 
 Release 1.0 is the build of commit ``4a591c9``. You get it by running
 ``make signoff`` on a clean checkout of that commit. It rebuilds the block
@@ -8,7 +69,7 @@ from the RTL to the GDS, ECO stage included, writes the hand-off views into
 passed (the run record Release 1.0).
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +97,7 @@ Contents
      - ``runs/``
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - The SRAM views of the platform are typical only, so every figure that
   rests on them is an estimate: timing through the SRAMs at SS and FF, the

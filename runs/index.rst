@@ -377,3 +377,14 @@ OpenROAD, with the utilization of the core in parentheses.
      - not run
      - not run
      - 11,329 (57%)
+   * - Release 1.0.1: ``make signoff`` on a clean checkout of ``a02b377``
+       with an empty build folder, then ``--release`` from ``80b9b14``
+     - Release 1.0.1
+     - sign-off, SIGNOFF PASS, 28 checks passed, every script passed;
+       ``--release`` 29 checks passed; layout equal to release 1.0
+     - +7.3
+     - 0.0
+     - +11.3
+     - none reported
+     - 0
+     - 11,329 (57%)
