@@ -93,11 +93,12 @@ in the model's header no longer applies, so time the ports flat.
 
 The folder also holds the log of each session that wrote the views,
 ``func_no_drivers.sdc`` and ``shift_no_drivers.sdc``, the copies of the
-constraints that those sessions read, and ``lakebed_det_*_raw.lib``, the
-Liberty models as ``write_timing_model`` wrote them, without the derates.
-You do not need them. There is no
-Liberty model of shift mode, so time shift with the netlist, the SPEF and
-``lakebed_det_shift.sdc``.
+constraints that those sessions read, ``lakebed_det_*_raw.lib``, the Liberty
+models as ``write_timing_model`` wrote them, without the derates and the
+calibration, and the clock-pin slews (``clock_pins_*.txt``) and driver
+sessions (``pin_drivers_*``) of the calibration. You do not need them. There
+is no Liberty model of shift mode, so time shift with the netlist, the SPEF
+and ``lakebed_det_shift.sdc``.
 
 Pins
 ----
