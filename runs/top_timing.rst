@@ -116,7 +116,11 @@ nominal slack or arrival with the driver delays at its clock and data pins,
 less the block's nominal figure with the drivers. The clock-tree arcs move
 by the mean nominal arrival at the register clock pins in the same way. The
 resets take no correction, because their arcs hold the derated path to the
-bound, which the top reads within 5 ps:
+bound, which the top reads within 5 ps. A trial that gave the resets the
+same correction (model slack less the data pin's driver delay, less the
+block's slack) made the top read them 21.2 ps better at SS, 13.6 ps at TT
+and 9.6 ps at FF. Why that formula fails for the resets' bound, which
+ignores the clock latency, was not found, and the resets stay uncorrected:
 
 .. code-block:: none
 
