@@ -16,7 +16,8 @@ FLOW_SCRIPTS = flow/settings.tcl flow/timing.tcl
 SDC_FILES = constraints/func.sdc
 
 .PHONY: all synth floorplan place chains cts global-route route final eco views signoff ci-flow early \
-	check-floorplan check-floorplan-negative clean-flow FORCE
+	check-floorplan check-floorplan-negative check-floorplan-bus-negative check-floorplan-clock-negative \
+	clean-flow FORCE
 
 all: ci-flow
 
@@ -289,7 +290,33 @@ check-floorplan-negative: $(BUILD)/3_chains.odb
 	  echo "check-floorplan-negative: PASS, the check rejected the unmirrored bank"; \
 	fi
 
-ci-flow: check-floorplan check-floorplan-negative
+# The check must also reject a copy with the bus pins moved east by 34 tracks,
+# and one with a register clock pin on the clk port net beside the entry buffer.
+check-floorplan-bus-negative: $(BUILD)/3_chains.odb
+	$(STAGE_ENV) $(OPENROAD) flow/shift_bus_pins.tcl 2>&1 | tee $(BUILD)/shift_bus_pins.log
+	@if $(STAGE_ENV) CHECK_ODB=$(BUILD)/negative/3_chains_bus.odb $(OPENROAD) flow/check_floorplan.tcl \
+	    > $(BUILD)/negative/check_floorplan_bus.log 2>&1; then \
+	  echo "check-floorplan-bus-negative: FAIL, the check accepted a shifted bus"; exit 1; \
+	elif grep "^FAIL pins/bus_centre" $(BUILD)/negative/check_floorplan_bus.log; then \
+	  echo "check-floorplan-bus-negative: PASS, the check rejected the shifted bus"; \
+	else \
+	  grep "^FAIL" $(BUILD)/negative/check_floorplan_bus.log; \
+	  echo "check-floorplan-bus-negative: FAIL, the check failed elsewhere than the bus centre"; exit 1; \
+	fi
+
+check-floorplan-clock-negative: $(BUILD)/3_chains.odb
+	$(STAGE_ENV) $(OPENROAD) flow/bypass_clock_entry.tcl 2>&1 | tee $(BUILD)/bypass_clock_entry.log
+	@if $(STAGE_ENV) CHECK_ODB=$(BUILD)/negative/3_chains_clock.odb $(OPENROAD) flow/check_floorplan.tcl \
+	    > $(BUILD)/negative/check_floorplan_clock.log 2>&1; then \
+	  echo "check-floorplan-clock-negative: FAIL, the check accepted a bypassed clock entry"; exit 1; \
+	elif grep "^FAIL clock/entry_clk" $(BUILD)/negative/check_floorplan_clock.log; then \
+	  echo "check-floorplan-clock-negative: PASS, the check rejected the bypassed clock entry"; \
+	else \
+	  grep "^FAIL" $(BUILD)/negative/check_floorplan_clock.log; \
+	  echo "check-floorplan-clock-negative: FAIL, the check failed elsewhere than the clock entry"; exit 1; \
+	fi
+
+ci-flow: check-floorplan check-floorplan-negative check-floorplan-bus-negative check-floorplan-clock-negative
 
 early: $(BUILD)/3_chains.odb
 	signoff run signoff/lakebed_det.toml --early $(BUILD)/3_chains.odb

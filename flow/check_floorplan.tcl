@@ -257,6 +257,33 @@ foreach inst $macros {
     }
 }
 
+# Bus centred on the core within one M5 track
+set bus_middle [expr {($bus_west + $previous + [lindex [pin_box {rdb_in[0]}] 2] - [lindex [pin_box {rdb_in[0]}] 0]) / 2.0}]
+set core_middle [expr {($core_left + $core_right) / 2.0}]
+set track [expr {round(0.048 * $dbu)}]
+result pins/bus_centre [expr {abs($bus_middle - $core_middle) <= $track}] \
+    [format "bus centred at x = %.3f um, core centre %.3f um, %.3f um apart, one track is 0.048 um" \
+        [um $bus_middle] [um $core_middle] [um [expr {$bus_middle - $core_middle}]]]
+
+# Clock entry buffers
+# Each clock port must load exactly one buffer input, fixed beside its pin.
+foreach port {clk reg_clk} {
+    set net [[$block findBTerm $port] getNet]
+    set loads [$net getITerms]
+    lassign [pin_box $port] x1 y1 x2 y2
+    set ok 0
+    set detail "$port loads [llength $loads] cell inputs"
+    if {[llength $loads] == 1} {
+        set inst [[lindex $loads 0] getInst]
+        set box [$inst getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - ($x1 + $x2) / 2) + abs(([$box yMin] + [$box yMax]) / 2 - ($y1 + $y2) / 2)}]
+        set ok [expr {[single_stage $inst] && [$inst getPlacementStatus] in {FIRM LOCKED} && $distance <= 10 * $dbu}]
+        set detail [format "%s loads %s (%s, %s) at %.2f um from the pin" $port [$inst getName] \
+            [[$inst getMaster] getName] [$inst getPlacementStatus] [um $distance]]
+    }
+    result clock/entry_$port $ok $detail
+}
+
 # Register port west of the bus
 set east_most 0
 foreach name [ports_matching reg_*] {

@@ -193,7 +193,7 @@ set bus_room [expr {$decision_west_x - $seed_east_x - $seed_width - 2 * $pin_gro
 set bus_pitch [expr {min($bus_pin_pitch, 0.048 * floor($bus_room / ([llength $bus_in] - 1) / 0.048))}]
 set bus_span [expr {$bus_pitch * ([llength $bus_in] - 1)}]
 puts [format "floorplan: read-data bus pins at a pitch of %.3f um" $bus_pitch]
-set bus_first [expr {($core_left + $seed_east_x + $seed_width + $decision_west_x - $bus_span) / 2}]
+set bus_first [on_track [expr {($core_left + $core_right - $bus_span) / 2}] 0.012 0.048]
 set bus_last [expr {$bus_first + $bus_span}]
 if {$bus_first < $seed_east_x + $seed_width + $pin_group_gap || $bus_last > $decision_west_x - $pin_group_gap} {
     utl::error FLW 12 "the read-data bus pins do not fit between the north macros"
@@ -215,6 +215,83 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
         utl::error FLW 14 "port [$bterm getName] has no pin"
     }
+}
+
+# Clock entry buffers
+# Each clock port drives one buffer beside its pin, placed and fixed here as
+# the root of its tree. The SoC's driver then sees one cell input and a few um
+# of wire instead of the trunk to the centre of the core.
+proc free_site {x y width} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set row_found ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] <= $y && $y < [$box yMax]} {
+            set row_found $row
+            break
+        }
+    }
+    if {$row_found eq ""} {
+        utl::error FLW 16 "no row at y = [expr {double($y) / $dbu}] um"
+    }
+    set box [$row_found getBBox]
+    set site [[$row_found getSite] getWidth]
+    set taken {}
+    foreach inst [$block getInsts] {
+        set inst_box [$inst getBBox]
+        if {[$inst getPlacementStatus] ne "NONE" && [$inst_box yMax] > [$box yMin] && [$inst_box yMin] < [$box yMax]} {
+            lappend taken [list [$inst_box xMin] [$inst_box xMax]]
+        }
+    }
+    set start [expr {[$box xMin] + $site * round(double($x - [$box xMin]) / $site)}]
+    for {set step 0} {$step < 200} {incr step} {
+        foreach candidate [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+            if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} {
+                continue
+            }
+            set clear 1
+            foreach span $taken {
+                if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                return [list $candidate [$box yMin] [$row_found getOrient]]
+            }
+        }
+    }
+    utl::error FLW 17 "no free site near x = [expr {double($x) / $dbu}] um"
+}
+
+set entry_master [[ord::get_db] findMaster $clock_entry_buffer]
+foreach port {clk reg_clk} {
+    set port_net [[$block findBTerm $port] getNet]
+    set net [odb::dbNet_create $block ${port}_entry]
+    $net setSigType CLOCK
+    $port_net setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    set buffer [odb::dbInst_create $block $entry_master ${port}_entry_buf]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+
+    # Put the buffer in the nearest free site inside the core from the pin
+    set pin [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$entry_master getWidth])}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - 1)}]
+    lassign [free_site $x $y [$entry_master getWidth]] site_x site_y orient
+    $buffer setOrient $orient
+    $buffer setLocation $site_x $site_y
+    $buffer setPlacementStatus FIRM
+    puts [format "floorplan: %s drives %s at (%.3f, %.3f) um, %.2f um from the pin" \
+        $port [$buffer getName] [expr {double($site_x) / $dbu}] [expr {double($site_y) / $dbu}] \
+        [expr {double(abs($site_x - $pin_x) + abs($site_y - $pin_y)) / $dbu}]]
 }
 
 # Pass-through regions
@@ -253,7 +330,7 @@ proc passthru_region {name x1 y1 x2 y2 flops} {
     }
 }
 
-set band_left [expr {$bus_first - $passthru_band_extra}]
+set band_left [expr {max($bus_first - $passthru_band_extra, $seed_east_x + $seed_width + $macro_row_halo)}]
 set band_right [expr {$bus_last + $passthru_band_extra}]
 passthru_region passthru_stage1 $band_left [expr {$core_top - $passthru_band_height}] \
     $band_right $core_top [passthru_flops 1]

@@ -55,6 +55,7 @@ set port_pin_pitch 0.384
 set bus_pin_pitch 0.576
 set pin_group_gap 1.536
 
+
 # The abstract's obstructions are opened around each signal pin by this
 # much on M4 and M5. An obstruction counts as wide metal (USEMINSPACING OBS
 # OFF), and wide metal needs 0.072 um on both layers, more than the 0.024
@@ -92,3 +93,15 @@ set max_utilization_repair 80
 set min_routing_layer M2
 set max_routing_layer M7
 set top_supply_layer M7
+
+# Clock tree
+# The tree is built of LVT cells, which took the mean insertion delay at SS
+# from 445 to 357 ps against RVT at the tree stage. It is built to 75 ps at SS
+# on placement estimates, 15 ps under the SDC's clock-path limit, which
+# leaves room for the routed wires.
+set clock_entry_buffer BUFx12_ASAP7_75t_L
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_gate_cell ICGx4_ASAP7_75t_L
+set clock_slew_target 75.0
+
