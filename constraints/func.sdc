@@ -12,6 +12,11 @@ create_clock -name reg_clk -period 5000 [get_ports reg_clk]
 set_clock_uncertainty -setup 150 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
+# Clock-path transition
+# Both trees are held to 90 ps at every pin from the entry buffers to the
+# register and SRAM clock pins. The limit binds at SS.
+set_max_transition 90 -clock_path [all_clocks]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
