@@ -30,6 +30,14 @@ if {![regexp {\ndriver = "([^"]+)"\s*\nload_ff = ([0-9.]+)} $limits -> driver lo
     fail "no port driver and load in signoff/lakebed_det.limits.toml"
 }
 
+# Take another driver if one is given
+# The models are calibrated for the driver of the limits, so with any other
+# driver the differences are only measured, against no tolerance or bound.
+set measure [expr {[info exists ::env(DRIVER)] && $::env(DRIVER) ne ""}]
+if {$measure} {
+    set driver $::env(DRIVER)
+}
+
 # Boundary groups
 # The resets are checked against their one-period bound, for setup only, as
 # the constraints check no hold on them. The scan ports serve the shift mode.
@@ -65,6 +73,10 @@ foreach vt {RVT LVT SLVT} {
 }
 read_liberty $platform_dir/lib/NLDM/fakeram7_256x32.lib
 read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
+if {[llength [get_lib_cells -quiet */$driver]] == 0} {
+    fail "no lib cell $driver at $corner"
+}
+puts "top_timing: $driver drives every input at $corner"
 
 # Time the block flat
 # The resolved SDC refers the port budgets to registers near the mean clock
@@ -85,6 +97,7 @@ if {$side eq "flat"} {
     source /opt/signoff/sdc.tcl
     sta::worst_slack_cmd max
     set flat_out [open $flat_file w]
+    puts $flat_out "driver $driver"
     set sdc_in [open $resolved_sdc]
     set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} [read $sdc_in]]]
     close $sdc_in
@@ -172,8 +185,10 @@ link_design lakebed_top
 set flat_in [open $flat_file]
 set flat_slack {}
 set reference {}
+set flat_driver ""
 foreach line [split [read $flat_in] "\n"] {
     switch -- [lindex $line 0] {
+        driver {set flat_driver [lindex $line 1]}
         reference {dict set reference [lindex $line 1] [lrange $line 2 3]}
         slack {dict set flat_slack [lindex $line 1] [lindex $line 2] [lindex $line 3]}
         "" {}
@@ -181,6 +196,9 @@ foreach line [split [read $flat_in] "\n"] {
     }
 }
 close $flat_in
+if {$flat_driver ne $driver} {
+    fail "the flat block in $flat_file was timed with the driver '$flat_driver', not $driver"
+}
 set sdc_in [open $resolved_sdc]
 set top_sdc $run_dir/top_$corner.sdc
 set sdc_out [open $top_sdc w]
@@ -234,6 +252,9 @@ foreach {name kind ports checks} $groups {
         set difference [expr {$top - $flat}]
         puts [format "top_timing: %s %-5s %-9s top %8.1f ps, flat %8.1f ps, difference %+6.1f ps" \
             $corner $check $name $top $flat $difference]
+        if {$measure} {
+            continue
+        }
         if {$difference > $tolerance} {
             puts [format "top_timing: FAIL, %s %s %s reads %.1f ps better than the flat block, over the tolerance of %.1f ps" \
                 $corner $check $name $difference $tolerance]
@@ -244,6 +265,10 @@ foreach {name kind ports checks} $groups {
             incr failed
         }
     }
+}
+if {$measure} {
+    puts "top_timing: $corner measured with $driver"
+    exit 0
 }
 if {$failed > 0} {
     fail "$failed checks at $corner differ from the flat block beyond the tolerance or the bound"
