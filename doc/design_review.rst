@@ -3,7 +3,9 @@ Lakebed-DET design review
 
 The plan was reviewed against the requirements before design work, and again
 later by reading the plan for reset and crossing cases. R13 was found in
-the results of the flow. Each row below is a fault that was shown with a
+the results of the flow. The revised clocking of release 1.1 (the entry
+buffers, the tree and its transition limit) was reviewed the same way, with
+only the specification and the revision in hand, and gave R14 to R19. Each row below is a fault that was shown with a
 concrete case. The fix is the one in the
 specification, and the last column names the bench run (``test=NAME``), the
 flow check or the run record that covers it.
@@ -141,9 +143,74 @@ flow check or the run record that covers it.
      - The ECO run record, section Chain-0 buffer removed, and the cell
        breakdown's run record.
 
+   * - R14
+     - serious
+     - The SRAM buffers hang on the ungated tree, whose nearest leaf to the
+       south-east decision banks lies on the south band about 48 um away.
+       Modelled at SS, the stub reaches 168 ps at the SRAM buffers and
+       133 ps at the tapped leaf, over the 90 ps limit, and the stage-two
+       port registers on that leaf move by 37 ps.
+     - The SRAM buffers are hung on before the split step, so an SRAM branch
+       that is slowed down is split like any other, and the tree stage reports
+       the slew of every clock pin after the splits. The SRAM arrival against
+       the mean is reported at each corner.
+     - ``cts:`` report in the tree run record, section Release 1.1 tree;
+       ``clock_slew`` at SS, TT and FF in both modes; ``clock_figures``.
+   * - R15
+     - medium
+     - A split adds a stage to one subtree only. If a gated tree split and
+       another did not, the units would differ by a whole stage (40 to
+       48 ps), and removing delay buffers from the ungated chain can only
+       move the ungated registers earlier.
+     - No change. On this floorplan only the ungated tree splits (six nets),
+       and its chain is trimmed after the splits. Skew and the port
+       registers' spread are reported at the tree stage and checked by
+       sign-off's port skew at SS.
+     - Tree run record, section Release 1.1 tree; ``clock_figures``;
+       sign-off ``clocks port_skew``.
+   * - R16
+     - medium
+     - The revision placed all 86 ``reg_clk`` registers behind the three
+       gates. A reset synchronizer behind a gate whose enable includes the
+       synchronized reset would never leave the unknown state after power-up.
+     - The text was wrong, not the design. The six synchronizer flops of
+       ``reg_clk`` (reset, acknowledge, channel reset) are ungated, and the
+       specification now says so.
+     - ``make xcheck`` (four-state simulation after reset); the tree log,
+       ``reg_clk_entry_regs`` with 6 sinks.
+   * - R17
+     - minor
+     - The revision said no clock net drives more than about 60 um after the
+       splits. A split keeps slew, not length, and the ungated branch and
+       band nets still span 88 to 125 um without the double-spacing rule,
+       while they clock the bus's port registers.
+     - Every clock net whose pins span more than 60 um gets the builder's
+       double-spacing rule (13 nets on the development build).
+     - ``cts:`` lines naming each spaced net; ``clock_slew``.
+   * - R18
+     - minor
+     - The ``reg_clk`` target of 200 ps could not be met by the revision's
+       own stage figures (six cells at 40 to 48 ps give at least 235 ps).
+     - The tree is LVT, whose stages take about 28 ps at SS. The target is
+       180 ps, from six cells at that figure.
+     - ``clock_figures`` at SS; release 1.1 record.
+   * - R19
+     - minor
+     - The ``clk`` target of 400 ps priced the gate as a buffer and counted
+       188 leaves for 2,240 flops in clusters of 12 (187). The stated stage
+       figures gave 380 to 444 ps.
+     - The target is restated from the LVT stage delays of the built tree
+       (30 to 37 ps a stage, 27 ps for the gate, 25 ps of trunk, 5% for the
+       routed wires): 350 ps at SS. The leaf count is corrected.
+     - ``clock_figures`` at SS; release 1.1 record.
+
 Found to hold: the 12-bit modulo comparison, the 32-bit decision word and the
 bank accesses per cycle, the trellis indexing and the traceback step, the
 inheritance of sets, the bus crossing's delay and port budgets, the register
 crossings, the area at 53% and the pin counts. Static IR drop, the idle power
 ratio and the SLVT share were not judged from the plan and are measured in the
-flow.
+flow. In the clocking revision, these cases were found to hold: the SoC's
+driver at each clock pin (1.1 fF and a few um of wire), scan shift, the
+transition at the SRAM clock pins, hold at FF with the lower insertion delay,
+the path from ``scan_en`` into ``reg_clk`` under the crossing bound, the port
+budgets against the mean arrival, and the transition limit's derivation.

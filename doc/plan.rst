@@ -436,11 +436,100 @@ SRAMs are not scanned. ``scan_in`` and ``scan_out`` are eight bits wide, and
 Clocking
 --------
 
-``clk`` enters on the west edge beside the samples. The channel registers are
-gated in coarse groups, one ``det_clock_gate`` per unit and enable, whose test
-enable is ``scan_en``. The SRAM clock pins are taken off the macro tree and
-balanced to the register tree. ``reg_clk`` enters with the register port and
-clocks only the port's front end and its synchronizers.
+``clk`` enters on the west edge beside the samples and ``reg_clk`` at the
+west end of the south edge with the register port. The channel registers are
+gated in coarse groups, one ``det_clock_gate`` per unit and enable, whose
+test enable is ``scan_en``. ``reg_clk`` clocks only the port's front end and
+its synchronizers, behind three gates of its own.
+
+Clock entry
+~~~~~~~~~~~
+
+Each clock pin drives exactly one cell, a ``BUFx12_ASAP7_75t_L`` that the
+floorplan script places in the nearest free site inside the core and fixes
+(``clk_entry_buf`` and ``reg_clk_entry_buf``). It is the root of its tree.
+Your driver therefore sees the buffer's 1.1 fF input and a few um of wire,
+and the slew at the pin no longer depends on the length of the trunk behind
+it.
+
+Trunk and tree
+~~~~~~~~~~~~~~
+
+The tree builder starts at the entry buffer's output. It builds one tree
+over the 16 ``clk`` gates, one over the registers that no gate serves (the
+two pass-through stages and the synchronizers), and one behind each gate.
+Each gate is moved to the centre of the registers that it clocks and sized
+to ``ICGx4_ASAP7_75t_L``, so that it drives the root of its subtree over a
+short wire. The tree buffers are ``BUFx8`` and ``BUFx12``, and every cell of
+the tree is LVT. Leaf clusters hold at most 12 flops within 20 um.
+
+The ungated tree spans both pass-through bands, 112 um apart, and the
+builder stops its H-tree at 15 sinks a branch, so one branch buffer would
+drive leaves along both bands. After the builder, every clock net whose
+slowest load is over the build target is split in two by location, each
+half behind a ``BUFx12`` at its centre. All nets at the same depth of a
+subtree are split together, so that the branches keep equal stage counts.
+The builder balances the ungated tree against the gated ones with a chain of
+delay buffers at its root, sized before the splits, and buffers are taken out
+of that chain until the ungated registers arrive within half a buffer delay
+of the mean.
+
+Clock nets are routed on M4 to M7, clear of the cell pins on M2 and M3. The
+builder puts twice the minimum spacing on the root net of each of the 23
+trees, which includes the trunk from each entry buffer and every gate's
+output, to halve their coupling. A split keeps the slew within the target but
+not the length, and the branch and band nets of the ungated tree still span
+up to 125 um and clock the bus's port registers, so every clock net whose pins
+span more than 60 um (half-perimeter) gets the same rule.
+
+The SRAM clock pins are taken off the builder's macro tree, which would clock
+them ahead of the flops, and each gets a ``BUFx12`` beside the pin, driven
+from the net ahead of the nearest leaf of the ungated tree. The SRAM buffers
+are hung on before the splits, so a branch that they slow down is split like
+any other.
+
+``reg_clk`` has six ungated registers, its reset, acknowledge and
+channel-reset synchronizers, on a branch of their own, and the other 80
+behind its three gates.
+
+Transition limit
+~~~~~~~~~~~~~~~~
+
+Both modes' SDC limit the transition at every pin of both trees to 90 ps
+(``set_max_transition -clock_path``). A clock edge should not take more than
+10% of the period (106.7 ps at 937.5 MHz). The flow does not analyse
+crosstalk, and a coupled neighbour slows an edge on a long net, so the limit
+keeps 16 ps, 15% of that figure, in hand. It binds at SS. The tree is built to
+75 ps at SS on placement estimates, 15 ps under the limit, to leave room for
+the routed wires. The register and SRAM clock pins keep 60 ps at TT, which
+sign-off checks.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The registers of a gated unit are reached through nine cells: the entry
+buffer, the root and two levels of the gate tree, the gate, and the root,
+two branch levels and a leaf of the unit's tree. The coefficient and BMU
+trees, which hold 3,520 of the 4,879 flops, need all of them, because 2,240
+flops in clusters of 12 make 187 leaves. At SS an LVT ``BUFx12`` stage with
+its wire takes 30 to 37 ps, the gate 27 ps, and the 85 um from the entry
+buffer to the root of the gate tree add about 25 ps, which gives about
+330 ps. The routed wires add about 5% (476 against 450 ps on the RVT tree of
+release 1.0.1), so the target for the mean insertion delay of ``clk`` at SS is
+350 ps, against 476 ps before. The ungated registers are balanced to the same
+mean. ``reg_clk`` reaches its gated registers through six cells (entry,
+root, leaf, gate, root and leaf of the gated tree) at about 28 ps each, and
+its target is 180 ps at SS.
+
+Skew over the register clock pins is held at the tree stage to 59 ps at SS
+on placement estimates, the figure of the release 1.0.1 tree there (85 ps
+once extracted on its final layout), and the port registers to 30 ps or 5% of
+the period about the mean. Since the port budgets are referenced to the mean
+arrival (the ``at_mean_arrival`` reference in both SDC), a lower insertion
+delay moves no port budget. It shortens the ``clk`` part of the path from
+``scan_en`` into ``reg_clk``, which the flow times against the one-period bound
+on the crossing, and it lowers the hold margin at FF only where a path's two
+ends move by different amounts.
 
 Floorplan
 ---------

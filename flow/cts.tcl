@@ -332,6 +332,37 @@ for {set removed 0} {$removed < 8} {incr removed} {
 }
 puts [format "cts: %d delay buffers taken out, ungated registers %+.1f ps from the mean" $removed [ungated_offset]]
 
+# Space the long clock nets
+# The builder gives its double-spacing rule to the root net of each tree
+# only. A band net of the ungated tree still spans up to 100 um and clocks
+# port registers, so every clock net whose pins span more than 60 um
+# (half-perimeter) gets the same rule.
+set spacing_rule [[$block findNet clk_entry] getNonDefaultRule]
+if {$spacing_rule eq "NULL"} {
+    utl::error FLW 62 "the clk trunk has no non-default rule to copy"
+}
+set spaced 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL" || [llength [$net getITerms]] < 2} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [pin_location $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span > 60.0} {
+        $net setNonDefaultRule $spacing_rule
+        incr spaced
+        puts [format "cts: %s spans %.1f um, double spacing" [$net getName] $span]
+    }
+}
+puts "cts: $spaced more clock nets with double spacing"
+
 proc report_tree {label} {
     puts "cts: $label"
     puts [format "cts: setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps at FF" \
