@@ -3,7 +3,7 @@
 
 def=$1
 gds=$2
-reference=${LAYOUT_REFERENCE:-runs/layout_1_0.sha256}
+reference=${LAYOUT_REFERENCE:-runs/layout_1_1.sha256}
 python=${PYTHON:-python3}
 
 # Read the release's checksums

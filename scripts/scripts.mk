@@ -16,12 +16,12 @@ PYTHON ?= /usr/bin/python3
 .PHONY: power_sources power_sources-negative bus_slew bus_slew-negative
 .PHONY: cell_breakdown cell_breakdown-negative cell_breakdown-hierarchy cell_breakdown-hierarchy-negative
 .PHONY: top_timing top_timing-negative lef_check lef_check-negative top_route top_route-negative
-.PHONY: layout_compare layout_compare-negative
+.PHONY: layout_compare layout_compare-negative layout_digest
 
-scripts: power_sources vt_share power_ratio clock_slew scan_shift bus_slew top_timing lef_check top_route
+scripts: power_sources vt_share power_ratio clock_slew scan_shift bus_slew top_timing top_timing_drivers lef_check top_route
 scripts-negative: power_sources-negative vt_share-negative power_ratio-negative clock_slew-negative \
 	clock_slew-unreadable-negative scan_shift-negative bus_slew-negative top_timing-negative lef_check-negative \
-	top_route-negative
+	top_route-negative top_timing_drivers-negative
 
 # Inputs of each run
 # The database and netlist are never prerequisites, because the Makefile has
@@ -335,6 +335,53 @@ top_timing-negative:
 	  echo "top_timing-negative: FAIL, the script stopped before comparing the raw model"; exit 1; \
 	fi
 
+# Views timed with other drivers
+# The models are calibrated for the driver of the limits. Each run here puts
+# another driver on every input of both the flat block and the top, and
+# tabulates what it does to each group. The differences are not judged, but
+# every session must run and every group must be read.
+.PHONY: top_timing_drivers top_timing_drivers-negative
+TOP_TIMING_DRIVERS ?= INVx1_ASAP7_75t_R BUFx12_ASAP7_75t_R
+TOP_TIMING_DRIVERS_LOG ?= build/scripts/top_timing_drivers.log
+
+top_timing_drivers:
+	mkdir -p $(dir $(TOP_TIMING_DRIVERS_LOG))
+	@echo "Database $(SCRIPTS_ODB), parasitics $(SCRIPTS_SPEF), views $(SCRIPTS_VIEWS)" > $(TOP_TIMING_DRIVERS_LOG); \
+	echo >> $(TOP_TIMING_DRIVERS_LOG); failed=0; \
+	for driver in $(TOP_TIMING_DRIVERS); do \
+	  run_dir=$(TOP_TIMING_DIR)_$$driver; \
+	  mkdir -p $$run_dir; \
+	  echo "top_timing_drivers: timing with $$driver in $$run_dir"; \
+	  start=$$(date +%s); \
+	  status=0; \
+	  TOP_TIMING_DIR=$$run_dir TOP_TIMING_DRIVER=$$driver $(TOP_TIMING_RUN) 2>&1 | tee $$run_dir/top_timing.log || status=$$?; \
+	  seconds=$$(($$(date +%s) - start)); \
+	  echo "top_timing_drivers: $$driver took $$seconds s"; \
+	  if [ $$status -eq 0 ] && tail -1 $$run_dir/top_timing.log | grep -q "^top_timing: MEASURED, "; then \
+	    { cat $$run_dir/differences.txt; echo; echo "Run time $$seconds s"; echo; } >> $(TOP_TIMING_DRIVERS_LOG); \
+	  else \
+	    echo "top_timing_drivers: FAIL, the run with $$driver did not reach its table"; failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then exit 1; fi; \
+	echo "top_timing_drivers: MEASURED, $(TOP_TIMING_DRIVERS) tabulated in $(TOP_TIMING_DRIVERS_LOG)"
+
+# A driver that no library holds must stop the flat session and fail the
+# target.
+top_timing_drivers-negative:
+	mkdir -p $(TOP_TIMING_DIR)_drivers_negative
+	@if TOP_TIMING_CORNERS=ss $(MAKE) --no-print-directory top_timing_drivers TOP_TIMING_DRIVERS=BUFx99_ASAP7_75t_R \
+	    TOP_TIMING_DRIVERS_LOG=$(TOP_TIMING_DIR)_drivers_negative/table.log \
+	    > $(TOP_TIMING_DIR)_drivers_negative/negative.log 2>&1; then \
+	  echo "top_timing_drivers-negative: FAIL, the target passed a driver that no library holds"; exit 1; \
+	elif grep "^top_timing: FAIL, no lib cell BUFx99_ASAP7_75t_R" $(TOP_TIMING_DIR)_drivers_negative/negative.log && \
+	    grep "^top_timing_drivers: FAIL, the run with BUFx99_ASAP7_75t_R" $(TOP_TIMING_DIR)_drivers_negative/negative.log; then \
+	  echo "top_timing_drivers-negative: PASS, the target failed a driver that no library holds"; \
+	else \
+	  tail -3 $(TOP_TIMING_DIR)_drivers_negative/negative.log; \
+	  echo "top_timing_drivers-negative: FAIL, the target did not name the missing driver"; exit 1; \
+	fi
+
 # Abstract pins and obstructions
 LEF_CHECK_DIR = build/scripts/lef_check
 LEF_CHECK_RUN = FLOW_HOME=$(FLOW_HOME) THREADS=1 openroad -no_init -no_splash -exit -threads 1 scripts/lef_check.tcl
@@ -428,12 +475,23 @@ top_route-negative:
 # The GDS carries the date it was streamed, so it is compared by a digest
 # with its dates zeroed. The DEF carries none.
 SCRIPTS_GDS ?= build/flow/7_eco.gds
-LAYOUT_REFERENCE = runs/layout_1_0.sha256
+LAYOUT_REFERENCE = runs/layout_1_1.sha256
 LAYOUT_DIR = build/scripts/layout_compare
 LAYOUT_RUN = LAYOUT_REFERENCE=$(LAYOUT_REFERENCE) PYTHON=$(PYTHON) scripts/layout_compare.sh
 
 layout_compare:
 	$(LAYOUT_RUN) $(SCRIPTS_DEF) $(SCRIPTS_GDS)
+
+# Write the checksums of a build's final layout in the reference's format
+layout_digest:
+	mkdir -p $(LAYOUT_DIR)
+	test -f $(SCRIPTS_DEF) && test -f $(SCRIPTS_GDS) || { echo "layout_digest: FAIL, no DEF or GDS"; exit 1; }
+	{ echo "# Final layout of the build of $$(git rev-parse --short HEAD)"; \
+	  echo "# def: SHA-256 of 7_eco.def"; \
+	  echo "# gds: SHA-256 of 7_eco.gds by scripts/gds_digest.py, with the dates of its BGNLIB and BGNSTR records zeroed"; \
+	  echo "def $$(sha256sum $(SCRIPTS_DEF) | cut -d' ' -f1)"; \
+	  echo "gds $$($(PYTHON) scripts/gds_digest.py $(SCRIPTS_GDS) | cut -d' ' -f1)"; } > $(LAYOUT_DIR)/layout.sha256
+	cat $(LAYOUT_DIR)/layout.sha256
 
 # A DEF with one cell moved by 1 nm and a GDS with one coordinate moved by
 # one database unit must both fail.
