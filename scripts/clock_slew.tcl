@@ -49,7 +49,10 @@ read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
 read_db $odb
 set ::clock_tree_built 1
 foreach sdc $sdc_files {
-    read_sdc $sdc
+    if {[catch {read_sdc $sdc} message]} {
+        puts "clock_slew: FAIL, $mode at $corner cannot read SDC $sdc: $message"
+        exit 1
+    }
 }
 set_propagated_clock [all_clocks]
 
@@ -75,6 +78,7 @@ if {$routed} {
 set pins {}
 set sinks {}
 set queue {}
+set seen {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
         lappend pins $source
@@ -82,10 +86,15 @@ foreach clock [all_clocks] {
     }
 }
 for {set next 0} {$next < [llength $queue]} {incr next} {
+    set name [get_full_name [lindex $queue $next]]
+    if {[dict exists $seen $name]} {
+        continue
+    }
+    dict set seen $name 1
     foreach load [get_pins -quiet -of_objects [lindex $queue $next] -filter "direction==input"] {
         lappend pins $load
         set cell [get_cells -of_objects $load]
-        if {[regexp {^(SDF|DFF|fakeram)} [get_property $cell ref_name]]} {
+        if {[regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL|fakeram)} [get_property $cell ref_name]]} {
             lappend sinks $load
             continue
         }
@@ -155,10 +164,10 @@ foreach pin $pins {
     lappend ranked [list $slew $pin]
 }
 set ranked [lsort -real -decreasing -index 0 $ranked]
-set over 0
+set over {}
 foreach entry $ranked {
     if {$limit ne "" && [lindex $entry 0] > $limit} {
-        incr over
+        lappend over $entry
     }
 }
 puts "Worst clock-tree pins of $mode at $corner"
@@ -179,16 +188,36 @@ foreach pin $sinks {
 puts [format "clock_slew: %s at %s, %d register and macro clock pins, worst %.1f ps at %s" \
     $mode $corner [llength $sinks] $sink_worst [get_full_name $sink_pin]]
 
-# Judge the worst tree pin against the limit
+# Name the nets with pins over the limit, slowest first
+set over_nets {}
+foreach entry $over {
+    set pin [lindex $entry 1]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} {
+        set net [get_nets [get_full_name $pin]]
+    }
+    dict lappend over_nets [get_full_name $net] $entry
+}
+foreach name [lrange [dict keys $over_nets] 0 19] {
+    set entries [dict get $over_nets $name]
+    lassign [lindex $entries 0] slew pin
+    puts [format "clock_slew: over, %s at %s, %d pins on %s, worst %.1f ps at %s" \
+        $mode $corner [llength $entries] [describe_driver $pin] $slew [get_full_name $pin]]
+}
+if {[dict size $over_nets] > 20} {
+    puts "clock_slew: over, $mode at $corner, [expr {[dict size $over_nets] - 20}] more nets not listed"
+}
+
+# Judge every tree pin against the limit
 lassign [lindex $ranked 0] worst worst_pin
 set summary [format "%s at %s, %d clock-tree pins, worst %.1f ps at %s, %s" \
     $mode $corner [llength $pins] $worst [get_full_name $worst_pin] [describe_driver $worst_pin]]
 if {$limit eq ""} {
-    puts "clock_slew: $summary, no limit in $mode"
-    exit 0
+    puts "clock_slew: FAIL, $summary, no clock-path limit in $mode"
+    exit 1
 }
-if {$over > 0} {
-    puts "clock_slew: FAIL, $summary, $over over the $limit ps limit"
+if {[llength $over] > 0} {
+    puts "clock_slew: FAIL, $summary, [llength $over] over the $limit ps limit"
     exit 1
 }
 puts "clock_slew: $summary, 0 over the $limit ps limit"

@@ -18,10 +18,11 @@ PYTHON ?= /usr/bin/python3
 .PHONY: top_timing top_timing-negative lef_check lef_check-negative top_route top_route-negative
 .PHONY: layout_compare layout_compare-negative layout_digest
 
-scripts: power_sources vt_share power_ratio clock_slew scan_shift bus_slew top_timing top_timing_drivers lef_check top_route
+scripts: power_sources vt_share power_ratio clock_slew clock_figures scan_shift bus_slew top_timing \
+	top_timing_drivers lef_check top_route
 scripts-negative: power_sources-negative vt_share-negative power_ratio-negative clock_slew-negative \
-	clock_slew-unreadable-negative scan_shift-negative bus_slew-negative top_timing-negative lef_check-negative \
-	top_route-negative top_timing_drivers-negative
+	clock_slew-unreadable-negative clock_slew-weak-negative clock_figures-negative scan_shift-negative \
+	bus_slew-negative top_timing-negative lef_check-negative top_route-negative top_timing_drivers-negative
 
 # Inputs of each run
 # The database and netlist are never prerequisites, because the Makefile has
@@ -108,12 +109,14 @@ power_ratio-negative: $(POWER_WINDOWS)
 CLOCK_SLEW_DIR = build/scripts/clock_slew
 CLOCK_SLEW_RUN = FLOW_HOME=$(FLOW_HOME) THREADS=$(SCRIPTS_THREADS) scripts/clock_slew.sh
 
-# A mode without a clock-path limit is measured but not judged. Its last line
-# is then NOT APPLICABLE, which this target accepts so that make signoff goes on.
+.PHONY: clock_slew-weak-negative clock_figures clock_figures-negative
+
+# A mode whose SDC sets no clock-path limit fails, and so does a run that
+# stops before its verdict, because only a last line of PASS is taken.
 clock_slew:
 	mkdir -p $(CLOCK_SLEW_DIR)
 	SCRIPTS_ODB=$(SCRIPTS_ODB) $(CLOCK_SLEW_RUN) 2>&1 | tee $(CLOCK_SLEW_DIR)/clock_slew.log
-	@tail -1 $(CLOCK_SLEW_DIR)/clock_slew.log | grep -qE "^clock_slew: (PASS|NOT APPLICABLE), "
+	@tail -1 $(CLOCK_SLEW_DIR)/clock_slew.log | grep -q "^clock_slew: PASS"
 
 # A copy of the functional SDC with a 10 ps clock-path limit must fail. It
 # runs in a folder of its own, so that its logs don't take the place of the
@@ -133,13 +136,17 @@ clock_slew-negative:
 	  echo "clock_slew-negative: FAIL, the script stopped before measuring"; exit 1; \
 	fi
 
-# A missing database and an SDC that stops in mid-command must each fail,
-# and neither may end in PASS or NOT APPLICABLE. No SDC here sets a limit, so
-# a read error that slipped through would show as NOT APPLICABLE.
+# A missing database and an SDC that stops in mid-command must each fail
+# and name the cause. Both runs use a copy of the functional SDC with a
+# 1000 ps clock-path limit, which every tree meets, so neither can fail for
+# want of a limit or on a slow pin.
 clock_slew-unreadable-negative:
 	mkdir -p $(CLOCK_SLEW_DIR)/unreadable
-	{ cat constraints/func.sdc; echo "set_load 4 [get_ports"; } > $(CLOCK_SLEW_DIR)/unreadable.sdc
+	{ grep -vE '^\s*set_max_transition\s.*-clock_path' constraints/func.sdc; \
+	  echo "set_max_transition 1000 -clock_path [all_clocks]"; } > $(CLOCK_SLEW_DIR)/unreadable/func.sdc
+	{ cat $(CLOCK_SLEW_DIR)/unreadable/func.sdc; echo "set_load 4 [get_ports"; } > $(CLOCK_SLEW_DIR)/unreadable.sdc
 	@if SCRIPTS_ODB=$(CLOCK_SLEW_DIR)/unreadable/missing.odb CLOCK_SLEW_DIR=$(CLOCK_SLEW_DIR)/unreadable \
+	    CLOCK_SLEW_MODES="func:$(CLOCK_SLEW_DIR)/unreadable/func.sdc,constraints/func_case.sdc" \
 	    $(CLOCK_SLEW_RUN) > $(CLOCK_SLEW_DIR)/unreadable_odb.log 2>&1; then \
 	  tail -1 $(CLOCK_SLEW_DIR)/unreadable_odb.log; \
 	  echo "clock_slew-unreadable-negative: FAIL, the script ended with status 0 without a database"; exit 1; \
@@ -150,16 +157,87 @@ clock_slew-unreadable-negative:
 	  tail -3 $(CLOCK_SLEW_DIR)/unreadable_odb.log; \
 	  echo "clock_slew-unreadable-negative: FAIL, the script did not name the missing database"; exit 1; \
 	fi
-	@if SCRIPTS_ODB=$(SCRIPTS_ODB) CLOCK_SLEW_DIR=$(CLOCK_SLEW_DIR)/unreadable \
+	@if SCRIPTS_ODB=$(SCRIPTS_ODB) CLOCK_SLEW_DIR=$(CLOCK_SLEW_DIR)/unreadable CLOCK_SLEW_CORNERS=SS \
 	    CLOCK_SLEW_MODES="func:$(CLOCK_SLEW_DIR)/unreadable.sdc,constraints/func_case.sdc" \
 	    $(CLOCK_SLEW_RUN) > $(CLOCK_SLEW_DIR)/unreadable_sdc.log 2>&1; then \
 	  tail -1 $(CLOCK_SLEW_DIR)/unreadable_sdc.log; \
 	  echo "clock_slew-unreadable-negative: FAIL, the script ended with status 0 on an unreadable SDC"; exit 1; \
-	elif tail -1 $(CLOCK_SLEW_DIR)/unreadable_sdc.log | grep "^clock_slew: FAIL, "; then \
+	elif tail -1 $(CLOCK_SLEW_DIR)/unreadable_sdc.log | grep "^clock_slew: FAIL, " && \
+	    grep -F "clock_slew: FAIL, func at SS cannot read SDC $(CLOCK_SLEW_DIR)/unreadable.sdc" \
+	    $(CLOCK_SLEW_DIR)/unreadable_sdc.log; then \
 	  echo "clock_slew-unreadable-negative: PASS, the script failed without a database and on an unreadable SDC"; \
 	else \
 	  tail -3 $(CLOCK_SLEW_DIR)/unreadable_sdc.log; \
-	  echo "clock_slew-unreadable-negative: FAIL, the script did not end in FAIL on an unreadable SDC"; exit 1; \
+	  echo "clock_slew-unreadable-negative: FAIL, the script did not name the unreadable SDC"; exit 1; \
+	fi
+
+# A copy of the database in which the leaf clock buffer with the most
+# register clock pins is swapped for a hold buffer (HB1xp67) must fail at SS
+# on that buffer's net alone. The run counts only if between one pin and the
+# net's fanout plus one are over the limit, every one of them on that net.
+# It takes the functional SDC's own limit, and 200 ps where that sets none.
+CLOCK_SLEW_WEAK = $(CLOCK_SLEW_DIR)/weak
+
+clock_slew-weak-negative:
+	mkdir -p $(CLOCK_SLEW_WEAK)
+	test -f $(SCRIPTS_ODB) || { echo "clock_slew-weak-negative: FAIL, no database $(SCRIPTS_ODB)"; exit 1; }
+	limit=$$(sed -nE 's/^\s*set_max_transition\s+([0-9.]+)\s.*-clock_path.*/\1/p' constraints/func.sdc | sort -g | head -1); \
+	{ grep -vE '^\s*set_max_transition\s.*-clock_path' constraints/func.sdc; \
+	  echo "set_max_transition $${limit:-200} -clock_path [all_clocks]"; } > $(CLOCK_SLEW_WEAK)/func.sdc
+	rm -f $(CLOCK_SLEW_WEAK)/weak.odb $(CLOCK_SLEW_WEAK)/weak.txt
+	@SCRIPTS_ODB=$(SCRIPTS_ODB) WEAK_ODB=$(CLOCK_SLEW_WEAK)/weak.odb WEAK_NET=$(CLOCK_SLEW_WEAK)/weak.txt \
+	  $(SCRIPTS_RUN) scripts/clock_slew_weaken.tcl > $(CLOCK_SLEW_WEAK)/weaken.log 2>&1 || true; \
+	grep "^clock_slew-weak-negative:" $(CLOCK_SLEW_WEAK)/weaken.log || true; \
+	test -s $(CLOCK_SLEW_WEAK)/weak.txt || { tail -3 $(CLOCK_SLEW_WEAK)/weaken.log; \
+	  echo "clock_slew-weak-negative: FAIL, no weakened copy written"; exit 1; }
+	@read net fanout < $(CLOCK_SLEW_WEAK)/weak.txt; \
+	limit=$$(sed -nE 's/^set_max_transition ([0-9.]+) -clock_path.*/\1/p' $(CLOCK_SLEW_WEAK)/func.sdc); \
+	if SCRIPTS_ODB=$(CLOCK_SLEW_WEAK)/weak.odb CLOCK_SLEW_DIR=$(CLOCK_SLEW_WEAK) CLOCK_SLEW_CORNERS=SS \
+	    CLOCK_SLEW_MODES="func:$(CLOCK_SLEW_WEAK)/func.sdc,constraints/func_case.sdc" \
+	    $(CLOCK_SLEW_RUN) > $(CLOCK_SLEW_WEAK)/negative.log 2>&1; then \
+	  echo "clock_slew-weak-negative: FAIL, the script passed a leaf buffer swapped for HB1xp67"; exit 1; \
+	fi; \
+	verdict=$$(grep "^clock_slew: FAIL, func at SS, " $(CLOCK_SLEW_WEAK)/negative.log | grep -F ", net $$net, " || true); \
+	over=$$(echo "$$verdict" | sed -nE "s/.*, ([0-9]+) over the $$limit ps limit\$$/\1/p"); \
+	strays=$$(grep "^clock_slew: over, func at SS, " $(CLOCK_SLEW_WEAK)/negative.log | grep -vcF " pins on net $$net, " || true); \
+	if [ -n "$$over" ] && [ $$over -ge 1 ] && [ $$over -le $$((fanout + 1)) ] && [ $$strays -eq 0 ]; then \
+	  grep "^clock_slew: over, " $(CLOCK_SLEW_WEAK)/negative.log | head -2; \
+	  echo "$$verdict"; \
+	  echo "clock_slew-weak-negative: PASS, the script failed $$over pins over $$limit ps, every one on $$net"; \
+	else \
+	  tail -3 $(CLOCK_SLEW_WEAK)/negative.log; \
+	  echo "clock_slew-weak-negative: FAIL, expected 1 to $$((fanout + 1)) pins over $$limit ps, all on $$net, found '$$over' and $$strays elsewhere"; exit 1; \
+	fi
+
+# Clock figures
+# Insertion delay, skew, SRAM offsets, tree cells and clock power in the
+# functional mode. It measures and does not judge, so it fails only where a
+# figure cannot be taken.
+CLOCK_FIGURES_DIR = build/scripts/clock_figures
+CLOCK_FIGURES_RUN = FLOW_HOME=$(FLOW_HOME) THREADS=$(SCRIPTS_THREADS) scripts/clock_figures.sh
+
+.PHONY: clock_figures clock_figures-negative
+
+clock_figures:
+	mkdir -p $(CLOCK_FIGURES_DIR)
+	SCRIPTS_ODB=$(SCRIPTS_ODB) $(CLOCK_FIGURES_RUN) 2>&1 | tee $(CLOCK_FIGURES_DIR)/clock_figures.log
+	@tail -1 $(CLOCK_FIGURES_DIR)/clock_figures.log | grep -q "^clock_figures: measured "
+
+# A copy of the database cut to its first megabyte must fail at every corner.
+clock_figures-negative:
+	mkdir -p $(CLOCK_FIGURES_DIR)/negative
+	test -f $(SCRIPTS_ODB) || { echo "clock_figures-negative: FAIL, no database $(SCRIPTS_ODB)"; exit 1; }
+	head -c 1000000 $(SCRIPTS_ODB) > $(CLOCK_FIGURES_DIR)/negative/cut.odb
+	@if SCRIPTS_ODB=$(CLOCK_FIGURES_DIR)/negative/cut.odb CLOCK_FIGURES_DIR=$(CLOCK_FIGURES_DIR)/negative \
+	    $(CLOCK_FIGURES_RUN) > $(CLOCK_FIGURES_DIR)/negative.log 2>&1; then \
+	  echo "clock_figures-negative: FAIL, the script measured a database cut short"; exit 1; \
+	elif tail -1 $(CLOCK_FIGURES_DIR)/negative.log | grep "^clock_figures: FAIL, 3 of 3 corners not measured"; then \
+	  grep "^clock_figures: FAIL, SS" $(CLOCK_FIGURES_DIR)/negative.log || \
+	    grep "^clock_figures: FAIL, cannot read database" $(CLOCK_FIGURES_DIR)/negative.log | head -1; \
+	  echo "clock_figures-negative: PASS, the script failed on a database cut short"; \
+	else \
+	  tail -3 $(CLOCK_FIGURES_DIR)/negative.log; \
+	  echo "clock_figures-negative: FAIL, the script did not fail every corner on a database cut short"; exit 1; \
 	fi
 
 # Scan shift
