@@ -372,10 +372,46 @@ if {[llength $changed] > 0} {
     set congestion_report $build_dir/7_${eco_round}_congestion.rpt
     global_route -end_incremental -congestion_report_file $congestion_report
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-    detailed_route \
-        -output_drc $build_dir/7_${eco_round}_eco_drc.rpt \
-        -drc_report_iter_step 5 \
-        -verbose 1
+
+    # Route again where a pin has no access point
+    # The router can stop with DRT-1231 on a pin beside the new cells whose
+    # net was not touched, because the old wires around it leave no access.
+    # The wires of every net on that pin's cell are then removed as well and
+    # the route is run again.
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route \
+                -output_drc $build_dir/7_${eco_round}_eco_drc.rpt \
+                -drc_report_iter_step 5 \
+                -verbose 1
+        } message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        if {$attempt >= 4 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $log -> inst_name pin_name]} {
+            utl::error FLW 80 "eco: detailed route failed: $message"
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            utl::error FLW 81 "eco: no instance $inst_name after DRT-1231"
+        }
+        global_route -start_incremental
+        set cleared 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+        puts "eco: $inst_name/$pin_name has no access point, removed the wires of $cleared nets on it, routing again"
+        global_route -end_incremental -congestion_report_file $congestion_report
+    }
 
 } else {
     global_route -end_incremental
