@@ -185,7 +185,8 @@ flow check or the run record that covers it.
        band nets still span 88 to 125 um without the double-spacing rule,
        while they clock the bus's port registers.
      - Every clock net whose pins span more than 60 um gets the builder's
-       double-spacing rule (13 nets on the development build).
+       double-spacing rule (13 nets at the tree stage of the build of
+       ``329c7a1``).
      - ``cts:`` lines naming each spaced net; ``clock_slew``.
    * - R18
      - minor

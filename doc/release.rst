@@ -1,6 +1,61 @@
 Lakebed-DET releases
 ====================
 
+Release 1.1, in progress
+------------------------
+
+Release 1.1 rebuilds the clock entry and the clock tree and closes the block
+again in the frozen outline, with the RTL unchanged. It is not released yet:
+its clean-checkout build has not reached sign-off (the run record Release
+1.1). The figures below are from a development build of the same flow,
+which differs in its entry buffers' flavour and the spacing of 13 clock
+nets, and ended sign-off SIGNOFF PASS.
+
+What changes
+~~~~~~~~~~~~
+
+- Each clock pin drives one ``BUFx12_ASAP7_75t_L`` beside it, fixed by the
+  floorplan as the root of its tree. Your driver sees about 1.3 fF where
+  ``clk`` loaded 17.3 fF and a 108 um trunk before.
+- Both modes' SDC limit the clock path to 90 ps (``set_max_transition
+  -clock_path``), and the tree is built to 75 ps at SS. ``clock_slew``
+  judges every pin of both trees in both modes at SS, TT and FF, ends in
+  PASS or FAIL, and fails ``make signoff`` where a pin is over.
+- The tree is LVT. The clock gates sit at the centre of their registers,
+  long branch nets are split, the ungated tree is balanced to the mean
+  arrival, and every clock net longer than 60 um gets double spacing. The
+  mean insertion delay of ``clk`` at SS falls from 476.1 to 347.0 ps and at
+  FF from 250.9 to 209.1 ps, and the skew at SS from 84.8 to 48.1 ps.
+- The bus pins are centred on the core within one track. The floorplan
+  check fails a shifted pin row.
+- With the buffer at the clock pin, the Liberty models' calibration for the
+  specification's driver shrinks at SS from up to 28.9 ps to 17.3 ps on the
+  clock tree and from up to 12.8 ps to 3.1 ps on the setup arcs.
+  ``top_timing_drivers`` times the models with an ``INVx1`` and a
+  ``BUFx12`` driver against the flat block. The largest reading better than
+  flat falls from 28.4 to 7.8 ps.
+- ``clock_figures`` measures insertion delay, skew, the port registers'
+  spread, the SRAM clock pins, the tree's cells and its power.
+- ``layout_compare`` holds a rebuild to the release 1.1 layout, once the
+  release build has written it.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The clean-checkout build stops in the first ECO round with DRT-1231 on
+  the ``SE`` pin of ``u_passthru.rdb_out[29]``, and routing that round
+  again after clearing the pin's nets had not converged when this was
+  written.
+- Timing through the SRAMs, the power and the IR drop rest on the
+  typical-only SRAM views and are estimates. The SRAM cells of the GDS are
+  empty.
+- The block places about 67,500 standard cells, against the early estimate
+  of about 50,000.
+- The Liberty models are calibrated for the specification's driver. With an
+  ``INVx1`` instead, a top reads some groups up to 7.8 ps better than the
+  flat block at SS.
+- The two reset-term mutants of draws 3 and 4 are argued, not proved.
+
 Release 1.0.1
 -------------
 

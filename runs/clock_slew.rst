@@ -21,15 +21,14 @@ tree net without parasitics or ends without its summary line still fails.
 Exit status
 -----------
 
-When no mode sets a limit, the script and ``make clock_slew`` exit with
-status 0 and the last line begins ``clock_slew: NOT APPLICABLE``. ``make
-signoff`` runs the scripts with ``make -k`` and fails on any non-zero
-status, and a check with no limit to hold says nothing against the design,
-so it must not stop the sign-off. It must not read as a pass either, so the
-word PASS is never printed in that case. The make target takes its verdict
-from the last line of the log and accepts only PASS or NOT APPLICABLE, so a
-script that dies before its verdict still fails the target. Once a mode
-sets a limit, that mode is judged and the last line is PASS or FAIL.
+At release 1.0 and 1.0.1 no mode set a limit, so the script ended in NOT
+APPLICABLE with status 0. From release 1.1 both SDC limit the clock path to
+90 ps, and the script always ends in PASS or FAIL. A mode whose SDC sets no
+limit is still measured and then fails. ``make clock_slew`` takes its verdict
+from the last line of the log and accepts only PASS, so a script that dies
+before its verdict fails the target, and ``make signoff`` fails with it.
+The runs on the development build of release 1.1 are in the run record
+Release 1.1.
 
 Run
 ---

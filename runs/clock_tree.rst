@@ -113,7 +113,8 @@ Release 1.1 tree
 ----------------
 
 The tree stage was rebuilt for release 1.1 on ``3_chains.odb`` of a
-development build of ``c89ec03``'s floorplan (entry buffers and centred bus),
+development build, whose floorplan is that of ``c89ec03`` (entry buffers and
+centred bus) with RVT entry buffers,
 with the SDC's 90 ps clock-path limit and a build target of 75 ps at SS on
 placement estimates. Each trial ran ``flow/cts.tcl`` with four threads on the
 same database, with the options or steps below changed. All figures are from

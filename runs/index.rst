@@ -388,3 +388,41 @@ OpenROAD, with the utilization of the core in parentheses.
      - none reported
      - 0
      - 11,329 (57%)
+   * - Tree stage trials on the placed database of the development build
+       (entry buffers, centred bus), six variants
+     - Clock tree at TAPS 4, section Release 1.1 tree
+     - tree stage, 0 pins over 75 ps at SS from the fourth trial on
+     - +1.3
+     - 0.0
+     - +9.0
+     - not routed
+     - not run
+     - not recorded
+   * - Development build, floorplan with RVT entry buffers, tree of
+       ``f3687df``
+     - Release 1.1, section Development build
+     - sign-off, SIGNOFF PASS, 29 checks passed
+     - +7.1
+     - 0.0
+     - +10.3
+     - none reported
+     - 0
+     - 11,211 (56%)
+   * - ``make signoff`` on a clean checkout of ``329c7a1``
+     - Release 1.1, section Build of 329c7a1
+     - stopped in the first ECO round (DRT-1231)
+     - -49.1 at ``6_final``
+     - -648.9
+     - +3.5
+     - none reported
+     - not run
+     - not recorded
+   * - ``make signoff`` on a clean checkout of ``f4cface``
+     - Release 1.1, section Build of f4cface
+     - first ECO round, routing again after DRT-1231
+     - -49.1 at ``6_final``
+     - -648.9
+     - +3.5
+     - none reported
+     - not run
+     - not recorded
