@@ -43,8 +43,8 @@ What stays open
 ~~~~~~~~~~~~~~~
 
 - The clean-checkout build stops in the first ECO round with DRT-1231 on
-  the ``SE`` pin of ``u_passthru.rdb_out[29]``, and routing that round
-  again after clearing the pin's nets had not converged when this was
+  the ``SE`` pin of ``u_passthru.rdb_out[29]``, and the second route of that
+  round, after clearing the pin's nets, was still running when this was
   written.
 - Timing through the SRAMs, the power and the IR drop rest on the
   typical-only SRAM views and are estimates. The SRAM cells of the GDS are

@@ -201,8 +201,9 @@ checkout of ``f4cface`` with an empty build folder from 01:51 UTC on
 The retry removed the wires of the flop's four nets and routed again, and
 its first optimization iteration then held 18,458 violations, against 2,129
 at the same point of the first route. The cause of the difference was not
-found. It was still routing at 03:48, when this record was written, so the
-build has not reached sign-off.
+found. The retry passed the second optimization iteration, where the first
+route had stopped, and was in its third with 2,337 violations at 04:06, when
+this record was written, so the build has not reached sign-off.
 
 Not run
 -------
