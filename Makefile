@@ -181,12 +181,13 @@ eco: $(BUILD)/7_eco.gds $(BUILD)/7_eco.png
 
 $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
 
-$(STAMPS)/eco.md5: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/eco.tcl $(LATE_SCRIPTS) $(SDC_FILES) FORCE
+$(STAMPS)/eco.md5: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh $(LATE_SCRIPTS) $(SDC_FILES) FORCE
 	$(write_stamp)
 
 $(BUILD)/7_1_eco.odb: $(STAMPS)/eco.md5
 	$(STAGE_ENV) ECO_ROUND=1 ECO_INPUT=$(BUILD)/6_final.odb ECO_SPEF=$(BUILD)/6_final.spef \
-		ECO_OUTPUT=$@ $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/7_1_eco.log
+		ECO_UNROUTED=$(BUILD)/7_1_unrouted.odb $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/7_1_eco.log
+	$(STAGE_ENV) OPENROAD="$(OPENROAD)" flow/eco_route.sh 1 $(BUILD)/7_1_unrouted.odb $@ $(BUILD)/7_1_route.log
 
 $(STAMPS)/eco_extract.md5: $(BUILD)/7_1_eco.odb flow/final.tcl $(LATE_SCRIPTS) $(SDC_FILES) FORCE
 	$(write_stamp)
@@ -195,12 +196,13 @@ $(BUILD)/7_1_eco.spef: $(STAMPS)/eco_extract.md5
 	$(STAGE_ENV) FINAL_INPUT=$(BUILD)/7_1_eco.odb FINAL_NAME=7_1_eco FINAL_SPEF_ONLY=1 \
 		$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/7_1_extract.log
 
-$(STAMPS)/eco_round2.md5: $(BUILD)/7_1_eco.odb $(BUILD)/7_1_eco.spef flow/eco.tcl $(LATE_SCRIPTS) $(SDC_FILES) FORCE
+$(STAMPS)/eco_round2.md5: $(BUILD)/7_1_eco.odb $(BUILD)/7_1_eco.spef flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh $(LATE_SCRIPTS) $(SDC_FILES) FORCE
 	$(write_stamp)
 
 $(BUILD)/7_2_eco.odb: $(STAMPS)/eco_round2.md5
 	$(STAGE_ENV) ECO_ROUND=2 ECO_INPUT=$(BUILD)/7_1_eco.odb ECO_SPEF=$(BUILD)/7_1_eco.spef \
-		ECO_OUTPUT=$@ $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/7_2_eco.log
+		ECO_UNROUTED=$(BUILD)/7_2_unrouted.odb $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/7_2_eco.log
+	$(STAGE_ENV) OPENROAD="$(OPENROAD)" flow/eco_route.sh 2 $(BUILD)/7_2_unrouted.odb $@ $(BUILD)/7_2_route.log
 
 $(STAMPS)/eco_final.md5: $(BUILD)/7_2_eco.odb flow/final.tcl $(LATE_SCRIPTS) $(SDC_FILES) FORCE
 	$(write_stamp)

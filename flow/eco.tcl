@@ -5,7 +5,8 @@
 # bus drivers and setup repair by sizing. Its result is extracted again in a
 # session of its own, since extraction drops the router's patches, and the
 # second round repairs setup and hold on the extracted database, where the
-# changed clock and data nets have their real wires.
+# changed clock and data nets have their real wires. Each round ends before
+# the detailed route, which flow/eco_route.sh runs in sessions of its own.
 
 source flow/settings.tcl
 source flow/timing.tcl
@@ -16,7 +17,7 @@ read_corner_libraries
 set eco_round $::env(ECO_ROUND)
 set eco_input $::env(ECO_INPUT)
 set eco_spef $::env(ECO_SPEF)
-set eco_output $::env(ECO_OUTPUT)
+set eco_unrouted $::env(ECO_UNROUTED)
 read_db $eco_input
 read_tree_constraints
 
@@ -368,77 +369,24 @@ if {[llength $changed] > 0} {
     }
     puts "eco: removed the wires of $destroyed of [llength $touched] nets"
 
-    # Route the changed nets
+    # Make the global routes of the changed nets
     set congestion_report $build_dir/7_${eco_round}_congestion.rpt
     global_route -end_incremental -congestion_report_file $congestion_report
-    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-
-    # Route again where a pin has no access point
-    # The router can stop with DRT-1231 on a pin beside the new cells whose
-    # net was not touched, because the old wires around it leave no access.
-    # The wires of every net on that pin's cell are then removed as well and
-    # the route is run again.
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route \
-                -output_drc $build_dir/7_${eco_round}_eco_drc.rpt \
-                -drc_report_iter_step 5 \
-                -verbose 1
-        } message]
-        set log [utl::teeStringEnd]
-        if {!$failed} {
-            break
-        }
-        if {$attempt >= 4 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $log -> inst_name pin_name]} {
-            utl::error FLW 80 "eco: detailed route failed: $message"
-        }
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $inst_name]]
-        }
-        if {$inst eq "NULL"} {
-            utl::error FLW 81 "eco: no instance $inst_name after DRT-1231"
-        }
-        global_route -start_incremental
-        set cleared 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr cleared
-            }
-        }
-        puts "eco: $inst_name/$pin_name has no access point, removed the wires of $cleared nets on it, routing again"
-        global_route -end_incremental -congestion_report_file $congestion_report
-    }
+    set route_needed 1
 
 } else {
     global_route -end_incremental
-    set drc_report [open $build_dir/7_${eco_round}_eco_drc.rpt w]
-    close $drc_report
+    set route_needed 0
     puts "eco: nothing to route in round $eco_round"
 }
 
-# Fill the rows
-filler_placement {
-    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-    FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
-
-# Report
-report_design_area
-set violations 0
-set drc [open $build_dir/7_${eco_round}_eco_drc.rpt]
-while {[gets $drc line] >= 0} {
-    if {[string match "violation type:*" $line]} {
-        incr violations
-    }
-}
-close $drc
-puts "eco: $violations DRC violations left by the router"
-
-write_db $eco_output
-puts "eco: round $eco_round wrote $eco_output"
+# Hand the detailed route to sessions of its own
+# flow/eco_route.sh routes the database written here, each attempt in a new
+# session: after a route stopped by DRT-1231, a second route in the same
+# session began with 24,205 violations against 2,807 in the first
+# (runs/release_1_1.rst, section Build of f4cface).
+write_db $eco_unrouted
+set route_flag [open $eco_unrouted.route w]
+puts $route_flag $route_needed
+close $route_flag
+puts "eco: round $eco_round wrote $eco_unrouted for the detailed route"

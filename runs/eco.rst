@@ -408,3 +408,27 @@ and passed. The same run wrote the views with the new ``flow/views.tcl``,
 whose models give the die's area (21,522.996 um2) and whose resolved SDC
 keeps the input drivers. ``top_timing`` and ``lef_check`` from ``2228ee4``
 passed on them.
+
+Detailed route in sessions of its own
+-------------------------------------
+
+On the layout of release 1.1 the first round's detailed route stopped in
+its second optimization iteration with ``[ERROR DRT-1231] Pin
+u_passthru.rdb_out\[29\]$_DFF_P_/SE does not have access point``. The
+router's pin access had found no pin without access point at its start, and
+of that flop's nets only ``D`` was among the 514 whose wires the round had
+removed; no cell within 3 um of it had changed (``7_1_unrouted.odb``
+against ``6_final.odb``). A second route in the same session, after removing
+the wires of the flop's other four nets, began with 24,205 violations
+against 2,807 in the first (run record Release 1.1, section Build of
+f4cface).
+
+Each round of ``flow/eco.tcl`` now ends by writing
+``7_<round>_unrouted.odb`` with its global routes, and
+``flow/eco_route.sh`` routes it with ``flow/eco_route.tcl``, each attempt in
+a new session. On DRT-1231 the attempt appends the cell to
+``7_<round>_eco_clear.txt`` and ends with FLW-0083; the next attempt reads
+the unrouted database again and removes the wires of every net on each cell
+listed before it routes. After three such attempts the fourth removes every
+signal wire and routes the whole block on its global routes. Any other
+failure ends the stage.
