@@ -419,10 +419,20 @@ OpenROAD, with the utilization of the core in parentheses.
      - not recorded
    * - ``make signoff`` on a clean checkout of ``f4cface``
      - Release 1.1, section Build of f4cface
-     - first ECO round, routing again after DRT-1231
+     - ended in the first ECO round's second route, after DRT-1231
      - -49.1 at ``6_final``
      - -648.9
      - +3.5
      - none reported
      - not run
+     - not recorded
+   * - First ECO round of ``fb7c88c`` on the ``6_final.odb`` of the
+       ``f4cface`` build
+     - Release 1.1, section ECO route in sessions of its own
+     - first ECO round, routed in its second attempt
+     - +9.3 extracted
+     - 0.0
+     - +3.5
+     - none reported
+     - 0
      - not recorded

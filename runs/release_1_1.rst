@@ -202,8 +202,44 @@ The retry removed the wires of the flop's four nets and routed again, and
 its first optimization iteration then held 18,458 violations, against 2,129
 at the same point of the first route. The cause of the difference was not
 found. The retry passed the second optimization iteration, where the first
-route had stopped, and was in its third with 2,337 violations at 04:06, when
-this record was written, so the build has not reached sign-off.
+route had stopped, and was in its third with 2,337 violations at 04:06.
+The build was ended there with every other run on the machine, and did not
+reach sign-off.
+
+ECO route in sessions of its own
+--------------------------------
+
+Commit ``fb7c88c`` ends each ECO round before its detailed route and routes
+the round's database in new sessions (``flow/eco_route.sh``, run record ECO
+on the routed block, section Detailed route in sessions of its own). Its
+first round ran on a copy of the ``6_final.odb`` of the build of
+``f4cface`` from 04:26 UTC on 26 December, with eight threads. The edits
+gave the figures of both builds above. The first attempt started from the
+same 2,807 violations, reached the same error in its second optimization
+iteration and named the flop; the second attempt, in a new session, removed
+the wires of its four other nets and routed:
+
+.. code-block:: none
+
+   eco_route: attempt 2, removed the wires of 4 nets on 1 cells without access point
+   [INFO DRT-0199]   Number of violations = 2824.     (0th optimization iteration)
+   [INFO DRT-0199]   Number of violations = 423.      (1st)
+   [INFO DRT-0199]   Number of violations = 0.        (6th stubborn tiles iteration)
+   eco: 0 DRC violations left by the router
+
+The second attempt took 24 minutes. Of the flop's nets only ``D`` had been
+among the 514 that the round rerouted, and no cell within 3 um of it had
+changed (``7_1_unrouted.odb`` against ``6_final.odb``), so the cause inside
+the router was not found.
+
+The round was then extracted (``final: setup WNS 9.3 ps, TNS 0.0 ps at SS,
+hold WNS 3.5 ps at FF``) and the second round's edits ran with four
+threads (``eco: round 2, after the repairs, before legalization, setup WNS
+9.3 ps, TNS 0.0 ps at SS, hold WNS 12.0 ps at FF, 0 slew misses``, 69 new or
+resized cells). Its detailed route left 394 violations after the 0th
+optimization iteration and was stopped in the 1st at 05:56 UTC, when the
+release build's own detailed route needed the memory, so the second round
+of this trial did not finish.
 
 Not run
 -------
