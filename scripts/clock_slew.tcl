@@ -120,6 +120,7 @@ foreach net $queue {
     foreach driver $drivers {
         if {[string first " [get_full_name $driver] " " [string map {"\n" " "} $annotation] "] >= 0} {
             incr bare_nets
+            puts "clock_slew: no parasitics, $mode at $corner, net [get_full_name $net] driven by [get_full_name $driver]"
         }
     }
 }

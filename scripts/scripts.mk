@@ -506,7 +506,7 @@ top_route:
 # A copy of the abstract with the cut-out of rdb_in[0] obstructed again on M5
 # must fail on that pin or its net. The routed top of top_route with the
 # driver of rdb_in[0] moved 1 um west must fail on its net, and a top with
-# the drivers of rdb_in[0] and rdb_in[1] stacked must fail on its markers.
+# the drivers of rdb_in[0] and rdb_in[1] stacked must fail on the two cells.
 top_route-negative:
 	mkdir -p $(TOP_ROUTE_DIR)/negative
 	test -f $(SCRIPTS_VIEWS)/lakebed_det.lef || { echo "top_route-negative: FAIL, no LEF"; exit 1; }
@@ -542,11 +542,12 @@ top_route-negative:
 	@if TOP_ROUTE_STACK="driver_rdb_in_0_ driver_rdb_in_1_" ROUTE_LEF=$(SCRIPTS_VIEWS)/lakebed_det.lef \
 	    RUN_DIR=$(TOP_ROUTE_DIR)/negative/stacked $(TOP_ROUTE_RUN) > $(TOP_ROUTE_DIR)/negative/stacked.log 2>&1; then \
 	  echo "top_route-negative: FAIL, the top passed with two cells stacked"; exit 1; \
-	elif grep "^top_route: FAIL, [1-9][0-9]* DRC markers" $(TOP_ROUTE_DIR)/negative/stacked.log; then \
-	  echo "top_route-negative: PASS, the top failed on the markers of two stacked cells"; \
+	elif grep "^top_route: FAIL, driver_rdb_in_[01]_ and driver_rdb_in_[01]_ overlap" $(TOP_ROUTE_DIR)/negative/stacked.log; then \
+	  grep "^top_route: FAIL, [1-9][0-9]* DRC markers" $(TOP_ROUTE_DIR)/negative/stacked.log || true; \
+	  echo "top_route-negative: PASS, the top failed on two stacked cells"; \
 	else \
 	  tail -3 $(TOP_ROUTE_DIR)/negative/stacked.log; \
-	  echo "top_route-negative: FAIL, the top did not count the markers of two stacked cells"; exit 1; \
+	  echo "top_route-negative: FAIL, the top did not name the two stacked cells"; exit 1; \
 	fi
 
 # Final layout against release 1.0

@@ -40,6 +40,38 @@ if {$markers != 0 || $report_markers != 0} {
     incr errors
 }
 
+# Check that no two cells overlap
+# The router reports no marker between two pins that it did not draw, so two
+# cells stacked on one site can leave none (release 1.1 record). The cells'
+# boxes are swept from west to east, and any pair that shares area fails.
+set boxes {}
+foreach inst [$top getInsts] {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
+}
+set boxes [lsort -integer -index 0 $boxes]
+set overlaps 0
+set count [llength $boxes]
+for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $boxes $i] ax1 ay1 ax2 ay2 aname
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $boxes $j] bx1 by1 bx2 by2 bname
+        if {$bx1 >= $ax2} {
+            break
+        }
+        if {$by1 < $ay2 && $ay1 < $by2} {
+            if {$overlaps < 5} {
+                puts "top_route: FAIL, $aname and $bname overlap"
+            }
+            incr overlaps
+        }
+    }
+}
+if {$overlaps > 0} {
+    puts "top_route: FAIL, $overlaps pairs of cells overlap"
+    incr errors
+}
+
 # Join touching shapes of one net
 # A via is one shape on all of its layers, and each pin of a cell one shape
 # on all of its rectangles. Shapes are {owner layer x1 y1 x2 y2}.
@@ -191,4 +223,4 @@ if {$errors > 0} {
     puts "top_route: FAIL, $errors faults in the routed top"
     exit 1
 }
-puts "top_route: PASS, $pins signal pins of u_block reached, $connected nets in one piece each, $pin_cutout_spacing um clear of the block obstructions on $pin_layer_side and $pin_layer_edge and minimum spacing clear on the other layers, $markers DRC markers"
+puts "top_route: PASS, $pins signal pins of u_block reached, no cells overlapping, $connected nets in one piece each, $pin_cutout_spacing um clear of the block obstructions on $pin_layer_side and $pin_layer_edge and minimum spacing clear on the other layers, $markers DRC markers"
