@@ -2,16 +2,16 @@ Lakebed-DET integration
 =======================
 
 ``lakebed_det`` is delivered as a hard macro of 181.17 x 118.80 um that
-contains its own power grid up to M7, six SRAMs and 67,748 standard cells. You
+contains its own power grid up to M7, six SRAMs and 67,450 standard cells. You
 place it, feed its M7 supply straps from your M8 straps, drive its two clocks
 and meet its port budgets. The ports and registers are described in the
 Lakebed-DET interface, and the behaviour in the Lakebed-DET specification.
 
-The views and figures below belong to release 1.0.1, the build that ``make
+The views and figures below belong to release 1.1, the build that ``make
 signoff`` made from an empty build folder on a clean checkout of commit
-``a02b377`` (the run record Release 1.0.1). Its layout, DEF and GDS are
-those of release 1.0. Its Liberty models, abstract and resolved functional
-SDC are new.
+``fb7c88c`` (the run record Release 1.1). Against release 1.0.1 its clock
+pins load one buffer each, its clock tree is new, and its bus pins sit
+9.98 um further west, so every view has changed.
 
 Hand-off views
 --------------
@@ -85,11 +85,11 @@ A Liberty model's arcs are single values, so they cannot follow the slew
 and the wire that your driver meets at each pin. The models are therefore
 calibrated for a ``BUFx2_ASAP7_75t_R`` with no input slew on every input,
 the driver of the block's own sign-off. The clock pins are taken at the slew
-that this driver gives them (143 ps rising and 107 ps falling on ``clk`` at
-SS), and every port arc is moved by the difference between the block timed
-with this driver and a top that adds the driver's delay into the model's
-pin capacitance. If your driver is much stronger or weaker, the correction
-in the model's header no longer applies, so time the ports flat.
+that this driver gives them (16 ps rising on ``clk`` at SS), and every port arc
+is moved by the difference between the block timed with this driver and a
+top that adds the driver's delay into the model's pin capacitance. Each clock
+pin loads only its entry buffer, so the calibration is small, and another
+driver changes the readings by the amounts in section Timing margin.
 
 The folder also holds the log of each session that wrote the views,
 ``func_no_drivers.sdc`` and ``shift_no_drivers.sdc``, the copies of the
@@ -140,7 +140,7 @@ own routing track. The positions are pin centres, read from
      - north
      - M5
      - 144
-     - x = 59.388 to 141.756, pitch 0.576, bit 0 westmost
+     - x = 49.404 to 131.772, pitch 0.576, bit 0 westmost
    * - ``rdb_out[143:0]``
      - south
      - M5
@@ -174,19 +174,21 @@ run from west to east in the order ``reg_clk`` (x = 4.764), ``reg_rst_n``,
 ``[31]``, ``reg_ack`` and ``reg_rdata[0]`` to ``[31]``, followed by
 ``rdb_out``.
 
-The bus pins are centred at x = 100.57 um, 1.63 um east of the midpoint
-between the north macros, because the floorplan script adds the core's left
-edge once too often where it centres them. They stay clear of every macro,
-and the positions in the table are those of the LEF.
+The bus pins are centred on the core (x = 90.59 um) within one track, and
+they stay clear of every macro. The positions in the table are those of the
+LEF.
 
 Clocks and resets
 -----------------
 
-``clk`` and ``reg_clk`` are asynchronous to each other. The block's clock
-trees start at the two clock pins, and each Liberty model gives the insertion
-delay from the pin to the register clock pins as ``min_clock_tree_path`` and
-``max_clock_tree_path``, taken at the clock-pin slew of the specification's
-driver. The table gives them for the rising edge.
+``clk`` and ``reg_clk`` are asynchronous to each other. Each clock pin
+drives one ``BUFx12_ASAP7_75t_L`` a few um inside the die (``clk_entry_buf``
+and ``reg_clk_entry_buf``), and the block's trees start there. Your driver
+therefore sees the buffer's input and a short wire, and both modes' SDC limit
+the transition on the block's clock paths to 90 ps. Each Liberty model gives
+the insertion delay from the pin to the register clock pins as
+``min_clock_tree_path`` and ``max_clock_tree_path``, taken at the clock-pin
+slew of the specification's driver. The table gives them for the rising edge.
 
 .. list-table::
    :header-rows: 1
@@ -199,16 +201,16 @@ driver. The table gives them for the rising edge.
      - FF insertion delay (ps)
    * - ``clk``
      - 937.5 MHz
-     - 17.3 to 17.8
-     - 337 to 450
-     - 239 to 317
-     - 184 to 244
+     - 1.39 to 1.62
+     - 286 to 347
+     - 217 to 263
+     - 178 to 215
    * - ``reg_clk``
      - 200 MHz
-     - 4.2 to 4.6
-     - 133 to 160
-     - 94 to 112
-     - 70 to 84
+     - 1.31 to 1.54
+     - 119 to 142
+     - 89 to 107
+     - 73 to 87
 
 In shift mode both clocks run at 100 MHz.
 
@@ -216,7 +218,7 @@ The port budgets are referenced to the mean clock arrival at the block's
 registers. Balance your clock tree so that ``clk`` reaches the block's pin
 earlier than your own registers' clock pins by the insertion delay. If you
 clock the neighbours of the samples, decisions or bus at the same time as the
-block's pin instead, the block's registers are clocked some 400 ps after
+block's pin instead, the block's registers are clocked some 340 ps after
 yours at SS, and the budgets below no longer hold.
 
 ``rst_n`` resets the channel domain and ``reg_rst_n`` the register port. Both
@@ -296,9 +298,8 @@ which ``scripts/power_sources.py`` generates from the final DEF.
      - 5, up to y = 102.6
 
 With the workload's power at TT, 1.2 mW on each decision bank and 2 mW on
-each seed bank, the drop was 1.16% on ``VDD`` (8.15 mV, at decision bank 0)
-and 1.33% on ``VSS`` (9.31 mV, at decision bank 2), against a limit of 3%
-(the run record Release 1.0). The figures are
+each seed bank, the drop was 1.16% on ``VDD`` (8.15 mV) and 1.33% on ``VSS`` (9.33 mV), against a limit of 3%
+(the run record Release 1.1). The figures are
 estimates, because the SRAM power is the specification's figure and not a
 measured one. A sparser grid over the block needs a new drop analysis. Your
 own drop adds to the block's, so the 3% budget is shared between the two
@@ -310,9 +311,9 @@ Power
 The power ratios were measured at TT on the final netlist with extracted
 parasitics, from the testbench's full-load, half-load and idle runs. They
 count the standard cells and leave out the 288 pass-through flops, which
-take another 0.61 mW in each run.
+take another 0.60 mW in each run.
 
-.. list-table:: Standard-cell power at TT (the run record Release 1.0)
+.. list-table:: Standard-cell power at TT (the run record Release 1.1)
    :header-rows: 1
 
    * - Run
@@ -320,21 +321,22 @@ take another 0.61 mW in each run.
      - Against full load
      - Limit
    * - Full load, one symbol each cycle
-     - 29.566
+     - 29.698
      - 100%
      -
    * - Half load, valid every other cycle
-     - 16.284
-     - 55.1%
+     - 16.336
+     - 55.0%
      - 60%
    * - Idle, clock running
-     - 1.583
-     - 5.4%
+     - 1.561
+     - 5.3%
      - 12%
 
-Sign-off's power check of the same full-load window gave 54.71 mW for the
+Sign-off's power check of the same full-load window gave 54.90 mW for the
 whole block at TT (``runs/signoff.csv``). Sign-off's report of this check on
-the same build puts 24.75 mW of it in the SRAMs and 0.91 mW in leakage. The
+the same build puts 24.75 mW of it in the SRAMs, 0.91 mW in leakage and
+4.52 mW in the clock network. The
 total and the SRAM share are estimates, because the SRAM views are typical
 only.
 
@@ -351,7 +353,51 @@ than the flat block, and the resets at most 5.0 ps better. The script fails
 on a reading more than 6 ps better or 40 ps worse. Time the block's ports
 flat with its netlist and SPEF before tape-out.
 
-The sign-off of this build gave +7.3 ps of setup slack at SS and +11.3 ps of
+The calibration holds for the specification's driver. ``make
+top_timing_drivers`` puts another driver on every input of both the flat
+block and the top and reads each group again. The table gives the largest
+differences, top less flat, so a positive figure reads better in the top than
+in the block.
+
+.. list-table:: Top less flat with other drivers (ps)
+   :header-rows: 1
+
+   * - Driver
+     - Corner
+     - Most better
+     - Most worse
+   * - ``INVx1_ASAP7_75t_R``
+     - SS
+     - +7.4 (``rdb_out`` setup)
+     - -14.4 (``dec_*`` hold)
+   * -
+     - TT
+     - +4.3 (``reg_out`` setup)
+     - -7.2 (``dec_*`` hold)
+   * -
+     - FF
+     - +3.6 (``reg_out`` setup)
+     - -4.1 (``dec_*`` hold)
+   * - ``BUFx12_ASAP7_75t_R``
+     - SS
+     - +4.7 (``rst_n`` setup)
+     - -14.0 (``dec_*`` hold)
+   * -
+     - TT
+     - +3.1 (``rst_n`` setup)
+     - -7.2 (``dec_*`` hold)
+   * -
+     - FF
+     - +2.7 (``reg_out`` setup)
+     - -4.1 (``dec_*`` hold)
+
+A reading better than flat is optimistic. With a driver as weak as ``INVx1``
+the models read the output setup and the input hold checks up to 7.4 ps
+better at SS, so give those ports that much margin or time them flat. The
+worse readings with any driver come from the derate margin, which each port
+takes at its worst path.
+
+The sign-off of this build gave +9.3 ps of setup slack at SS and +8.3 ps of
 hold slack at FF inside the block (``runs/signoff.csv``). Flat timing of an
 SoC that holds a block can read hold inside it a few picoseconds worse than
 the block alone, so the ECO repairs hold in the block with a 12 ps margin.
@@ -380,29 +426,38 @@ The block's own sign-off leaves the following to you.
 - LVS with devices. The platform has no LVS deck, so sign-off traced the
   GDS's metal and vias to the cells' pins and extracted no device.
 - Antennas. The platform has no antenna rules, and no antenna check ran.
-- DRC markers of 15 rules that stock ASAP7 blocks break too. Sign-off counts
-  them without judging them, 15,903 to 17,799 in each draw of windows on
-  the release GDS (the run record Other draws of the DRC check), most of them in the via rules
-  ``V4.M5.AUX.2``, ``V6.M7.AUX.2`` and ``V2.M3.AUX.2``.
-- DRC of 36 windows. Sign-off runs the DRC deck on 46 windows that it draws
+- DRC markers of the rules that stock ASAP7 blocks break too. Sign-off counts
+  them without judging them, 16,241 in 14 rules in the default draw of
+  windows on the release 1.1 GDS and 16,145 to 17,741 in each of its 12 seeded draws
+  (the run record Other draws of the DRC check), most of them in the via
+  rules ``V4.M5.AUX.2``, ``V6.M7.AUX.2`` and ``V2.M3.AUX.2``.
+- DRC of 47 windows. Sign-off runs the DRC deck on 46 windows that it draws
   from a grid of 19 x 12 windows of 9.54 x 9.90 um over the die. On the GDS
-  of this release the default draw and 30 other draws (``--seed 1`` to
-  ``30``) reached 192 of the 228 windows and judged no marker there. These
-  are the same 192 windows as on the earlier ``f881822`` build's GDS. The deck never ran on the 36 windows below (15.8%
-  of the die), so none of its rules has been applied there.
+  of release 1.1 the default draw and 12 other draws (``--seed 1`` to
+  ``12``) reached 181 of the 228 windows and judged no marker there. The
+  deck never ran on the 47 windows below (20.6% of the die), so none of its
+  rules has been applied there. On the GDS of release 1.0.1, 31 draws had
+  reached 192 windows; that layout differs from this one in its clock tree,
+  its bus pins and the cells around them.
 
 The table of windows was printed by ``scripts/drc_windows.py`` from the
-output folders of the 31 draws on the release GDS and the final DEF (the run
-record Other draws of the DRC check, section Draws on the release GDS). Coordinates are in um from the
+output folders of the 13 draws on the release 1.1 GDS and its final DEF (the
+run record Other draws of the DRC check, section Draws on the release 1.1
+GDS). Coordinates are in um from the
 south-west corner of the die, and the share is the part of the window's area
 that lies over an SRAM.
 
 ====== ==== ======== ======== ======== ======== ========================== ======
 Column Row  x0 (um)  y0 (um)  x1 (um)  y1 (um)  SRAM                       Share
 ====== ==== ======== ======== ======== ======== ========================== ======
+3      0       28.61     0.00    38.14     9.90 none                           0%
+13     0      123.96     0.00   133.49     9.90 none                           0%
+14     0      133.49     0.00   143.03     9.90 none                           0%
 16     0      152.56     0.00   162.10     9.90 u_traceback.u_bank3.u_ram     51%
 17     0      162.10     0.00   171.63     9.90 u_traceback.u_bank2.u_ram     17%
 18     0      171.63     0.00   181.17     9.90 u_traceback.u_bank2.u_ram     52%
+15     1      143.03     9.90   152.56    19.80 u_traceback.u_bank3.u_ram     23%
+16     1      152.56     9.90   162.10    19.80 u_traceback.u_bank3.u_ram     65%
 17     1      162.10     9.90   171.63    19.80 u_traceback.u_bank2.u_ram     22%
 18     1      171.63     9.90   181.17    19.80 u_traceback.u_bank2.u_ram     66%
 16     2      152.56    19.80   162.10    29.70 u_traceback.u_bank3.u_ram     65%
@@ -410,18 +465,23 @@ Column Row  x0 (um)  y0 (um)  x1 (um)  y1 (um)  SRAM                       Share
 16     3      152.56    29.70   162.10    39.60 u_traceback.u_bank3.u_ram     65%
 17     3      162.10    29.70   171.63    39.60 u_traceback.u_bank2.u_ram     22%
 18     3      171.63    29.70   181.17    39.60 u_traceback.u_bank2.u_ram     66%
+18     6      171.63    59.40   181.17    69.30 none                           0%
 0      7        0.00    69.30     9.54    79.20 u_seed.u_bank0.u_ram          30%
+4      7       38.14    69.30    47.68    79.20 u_seed.u_bank1.u_ram          45%
 0      8        0.00    79.20     9.54    89.10 u_seed.u_bank0.u_ram          66%
 1      8        9.54    79.20    19.07    89.10 u_seed.u_bank0.u_ram         100%
+2      8       19.07    79.20    28.61    89.10 u_seed.u_bank0.u_ram           9%
 3      8       28.61    79.20    38.14    89.10 u_seed.u_bank1.u_ram          77%
 4      8       38.14    79.20    47.68    89.10 u_seed.u_bank1.u_ram          98%
 16     8      152.56    79.20   162.10    89.10 u_traceback.u_bank1.u_ram     65%
 17     8      162.10    79.20   171.63    89.10 u_traceback.u_bank0.u_ram     22%
 18     8      171.63    79.20   181.17    89.10 u_traceback.u_bank0.u_ram     66%
+0      9        0.00    89.10     9.54    99.00 u_seed.u_bank0.u_ram          66%
 1      9        9.54    89.10    19.07    99.00 u_seed.u_bank0.u_ram         100%
 2      9       19.07    89.10    28.61    99.00 u_seed.u_bank0.u_ram           9%
 4      9       38.14    89.10    47.68    99.00 u_seed.u_bank1.u_ram          98%
 16     9      152.56    89.10   162.10    99.00 u_traceback.u_bank1.u_ram     65%
+17     9      162.10    89.10   171.63    99.00 u_traceback.u_bank0.u_ram     22%
 0      10       0.00    99.00     9.54   108.90 u_seed.u_bank0.u_ram          66%
 1      10       9.54    99.00    19.07   108.90 u_seed.u_bank0.u_ram         100%
 2      10      19.07    99.00    28.61   108.90 u_seed.u_bank0.u_ram           9%
@@ -433,13 +493,15 @@ Column Row  x0 (um)  y0 (um)  x1 (um)  y1 (um)  SRAM                       Share
 0      11       0.00   108.90     9.54   118.80 u_seed.u_bank0.u_ram          52%
 1      11       9.54   108.90    19.07   118.80 u_seed.u_bank0.u_ram          78%
 4      11      38.14   108.90    47.68   118.80 u_seed.u_bank1.u_ram          77%
+12     11     114.42   108.90   123.96   118.80 none                           0%
 16     11     152.56   108.90   162.10   118.80 u_traceback.u_bank1.u_ram     51%
 17     11     162.10   108.90   171.63   118.80 u_traceback.u_bank0.u_ram     17%
 18     11     171.63   108.90   181.17   118.80 u_traceback.u_bank0.u_ram     52%
 ====== ==== ======== ======== ======== ======== ========================== ======
 
-Of the 36 windows, 27 lie more than half over an SRAM, on the seed banks in
-the north-west corner and the decision banks in the east. The other 9 lie 9%
-to 30% over one: window (0, 7) at the south edge of seed bank 0, two in the
-channel between the seed banks (column 2), and six in the channel between
-the decision banks of each pair (column 17).
+Of the 47 windows, 29 lie more than half over an SRAM, on the seed banks in
+the north-west corner and the decision banks in the east. Thirteen lie 9% to
+45% over one, mostly in the channels between the seed banks (column 2) and
+between the decision banks of each pair (column 17), and five lie over no
+SRAM: (3, 0), (13, 0) and (14, 0) on the south edge, (18, 6) on the east
+edge and (12, 11) on the north edge.

@@ -1,60 +1,73 @@
 Lakebed-DET releases
 ====================
 
-Release 1.1, in progress
-------------------------
+Release 1.1
+-----------
 
-Release 1.1 rebuilds the clock entry and the clock tree and closes the block
-again in the frozen outline, with the RTL unchanged. It is not released yet:
-its clean-checkout build has not reached sign-off (the run record Release
-1.1). The figures below are from a development build of the same flow,
-which differs in its entry buffers' flavour and the spacing of 13 clock
-nets, and ended sign-off SIGNOFF PASS.
+Release 1.1 is the build of commit ``fb7c88c``. It rebuilds the clock entry
+and the clock tree and closes the block again in the frozen outline, with
+the RTL unchanged. ``make signoff`` on a clean checkout of that commit
+rebuilds the block from the RTL to the GDS and ends SIGNOFF PASS; the build
+and its sign-off are in the run record Release 1.1. Two of its negative
+runs failed there on their own construction, and commit ``fd2f623`` mends
+them (see What stays open).
 
-What changes
+What changed
 ~~~~~~~~~~~~
 
 - Each clock pin drives one ``BUFx12_ASAP7_75t_L`` beside it, fixed by the
-  floorplan as the root of its tree. Your driver sees about 1.3 fF where
-  ``clk`` loaded 17.3 fF and a 108 um trunk before.
+  floorplan as the root of its tree. Your driver sees the buffer's input
+  and a few um of wire, 1.39 fF in the SS model, where ``clk`` loaded
+  17.3 fF and a 108 um trunk before.
 - Both modes' SDC limit the clock path to 90 ps (``set_max_transition
   -clock_path``), and the tree is built to 75 ps at SS. ``clock_slew``
   judges every pin of both trees in both modes at SS, TT and FF, ends in
   PASS or FAIL, and fails ``make signoff`` where a pin is over.
 - The tree is LVT. The clock gates sit at the centre of their registers,
   long branch nets are split, the ungated tree is balanced to the mean
-  arrival, and every clock net longer than 60 um gets double spacing. The
-  mean insertion delay of ``clk`` at SS falls from 476.1 to 347.0 ps and at
-  FF from 250.9 to 209.1 ps, and the skew at SS from 84.8 to 48.1 ps.
+  arrival, and every clock net longer than 60 um gets double spacing.
+  The mean insertion delay of ``clk`` at SS fell from 476.1 to 338.0 ps
+  and at FF from 250.9 to 206.6 ps, and the skew at SS from 84.8 to
+  50.2 ps.
 - The bus pins are centred on the core within one track. The floorplan
   check fails a shifted pin row.
-- With the buffer at the clock pin, the Liberty models' calibration for the
-  specification's driver shrinks at SS from up to 28.9 ps to 17.3 ps on the
-  clock tree and from up to 12.8 ps to 3.1 ps on the setup arcs.
-  ``top_timing_drivers`` times the models with an ``INVx1`` and a
-  ``BUFx12`` driver against the flat block. The largest reading better than
-  flat falls from 28.4 to 7.8 ps.
+- The Liberty models are regenerated. With the buffer at the clock pin, the
+  calibration for the specification's driver shrank at SS from up to
+  28.9 ps to 17.3 ps on the clock tree and from up to 12.8 ps to 3.0 ps
+  on the setup arcs. ``top_timing_drivers`` times the models with an
+  ``INVx1`` and a ``BUFx12`` driver against the flat block, and the
+  integration notes give the difference for each group.
 - ``clock_figures`` measures insertion delay, skew, the port registers'
   spread, the SRAM clock pins, the tree's cells and its power.
-- ``layout_compare`` holds a rebuild to the release 1.1 layout, once the
-  release build has written it.
+- ``layout_compare`` now holds a rebuild to the release 1.1 layout.
+- Each ECO round ends before its detailed route, and the route runs in
+  sessions of its own. Where the router stops with DRT-1231 (a pin without
+  access point), the next attempt removes the wires of every net on that
+  cell first. The release build needed this once, in the first round.
 
 What stays open
 ~~~~~~~~~~~~~~~
 
-- The clean-checkout build stops in the first ECO round with DRT-1231 on
-  the ``SE`` pin of ``u_passthru.rdb_out[29]``, and the second route of that
-  round, after clearing the pin's nets, was still running when this was
-  written.
 - Timing through the SRAMs, the power and the IR drop rest on the
   typical-only SRAM views and are estimates. The SRAM cells of the GDS are
   empty.
-- The block places about 67,500 standard cells, against the early estimate
-  of about 50,000.
+- On the release 1.1 GDS sign-off's default draw of DRC windows and 12
+  seeded draws reached 181 of the 228 windows with no marker. The deck has
+  never run on the other 47 (20.6% of the die), 29 of them more than half
+  over an SRAM.
+- The block places 67,450 standard cells, against the early estimate of
+  about 50,000.
 - The Liberty models are calibrated for the specification's driver. With an
-  ``INVx1`` instead, a top reads some groups up to 7.8 ps better than the
-  flat block at SS.
+  ``INVx1`` or a ``BUFx12`` instead, a top reads some groups up to
+  7.4 ps better than the flat block (integration notes, section
+  Timing margin), so time such ports flat.
 - The two reset-term mutants of draws 3 and 4 are argued, not proved.
+- ``clock_slew-weak-negative`` and ``top_route-negative`` failed in the
+  release build's ``make signoff`` on faults of their own construction: the
+  weakened copy lost a net's parasitics, and the routed top did not look
+  for overlapping cells. ``fd2f623`` mends both, and both passed on the
+  release build from a checkout of it, but ``make signoff`` has not run on a
+  clean checkout of ``fd2f623``.
 
 Release 1.0.1
 -------------

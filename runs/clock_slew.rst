@@ -27,8 +27,8 @@ APPLICABLE with status 0. From release 1.1 both SDC limit the clock path to
 limit is still measured and then fails. ``make clock_slew`` takes its verdict
 from the last line of the log and accepts only PASS, so a script that dies
 before its verdict fails the target, and ``make signoff`` fails with it.
-The runs on the development build of release 1.1 are in the run record
-Release 1.1.
+The runs on the development build and on the release build of release 1.1
+are in the run record Release 1.1.
 
 Run
 ---

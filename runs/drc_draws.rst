@@ -188,3 +188,49 @@ same windows on both layouts. The 36 windows never drawn are the same, and
 the list in the Lakebed-DET integration, section What you must check at the
 SoC, stands. More seeds on the same GDS would add about one window in five
 draws, as before, and were not run.
+
+Draws on the release 1.1 GDS
+----------------------------
+
+Release 1.1 has a new clock tree, centred bus pins and new cells around
+them, so the draws on earlier GDS files do not judge it. Seeds 1 to 12 ran
+on the GDS of the release 1.1 build of ``fb7c88c`` (``7_eco.gds``, SHA-256
+beginning ``b487368b``), two at a time from that build's checkout, each
+with its own output folder, on 26 December from 07:32 to 08:37 UTC, while
+the build's own sign-off and scripts ran::
+
+    signoff run signoff/lakebed_det.toml --only drc --seed N -j 3 --out DIR
+
+All 12 passed, in 565 to 642 s each. The unjudged markers ranged from
+16,145 to 17,741 a draw, and the build's default draw had 16,241 in 14
+rules, 5,613 of them in ``V4.M5.AUX.2``, 3,170 in ``V6.M7.AUX.2`` and 2,733
+in ``V2.M3.AUX.2``. ``scripts/drc_windows.py`` then read the build's
+default draw and the 12 folders with the build's DEF (70 s with four jobs):
+
+.. code-block:: none
+
+   drc_windows: DIR_6, 46 windows, 153 drawn so far
+   drc_windows: DIR_12, 46 windows, 181 drawn so far
+   drc_windows: 13 draws, 181 of 228 windows drawn (79.4%), 47 never drawn (20.6%), 29 of them more than half over an SRAM
+
+.. code-block:: none
+
+   Draws of each window, north at the top, '.' never drawn (13 draws)
+
+           0  1  2  3  4  5  6  7  8  9 10 11 12 13 14 15 16 17 18
+      11   .  .  1  1  .  3  1  3  1  3  4  3  .  2  2  1  .  .  .
+      10   .  .  .  .  .  3  3  5  1  4  5  3  2  2  2  1  .  .  .
+       9   .  .  .  1  .  3  5  3  3  6  4  2  4  7  3  1  .  .  1
+       8   .  .  .  .  .  2  2  4  5  5  4  4  1  5  5  2  .  .  .
+       7   .  1  1  1  .  4  4  4  3  3  1  6  4  3  5  2  4  1  2
+       6   2  6  3  2  6  5  4  8  6  2  5  5  6  3  4  5  2  4  .
+       5   3  3  4  6  6  3  5  2  5  7  1  4  8  3  2  2  4  1  1
+       4   3  4  4  5  3  3  8  4  8  4  6  1  3  3  5  4  1  1  2
+       3   4  3  1  4  2  3  2  4  3  2  4  5  8  4  4  2  .  .  .
+       2   3  2  2  4  4  5  2  5  4  4  4  6  2  1  6  1  .  1  .
+       1   1  5  5  2  2  5  5  2  1  5  4  3  2  2  5  .  .  .  .
+       0   3  1  3  .  3  2  1  4  3  2  4  2  1  .  .  2  .  .  .
+
+The 47 windows never drawn on this GDS are listed in the Lakebed-DET
+integration, section What you must check at the SoC. Seeds 13 to 30 were
+not run on it, for time; on the earlier GDS they added 10 windows.

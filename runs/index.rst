@@ -436,3 +436,13 @@ OpenROAD, with the utilization of the core in parentheses.
      - none reported
      - 0
      - not recorded
+   * - Release 1.1: ``make signoff`` on a clean checkout of ``fb7c88c``
+       with an empty build folder, then ``--release`` from ``06a70bd``
+     - Release 1.1, section Release build
+     - sign-off, SIGNOFF PASS, 28 checks passed; ``--release`` 29 passed
+     - +9.3
+     - 0.0
+     - +8.3
+     - none reported
+     - 0
+     - 11,211 (56%)

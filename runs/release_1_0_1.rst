@@ -185,3 +185,116 @@ Not run for this release
 - ``make formal``, which passed on the merged branch before the release
   commit (410 s, all proofs and negative runs), and does not depend on the
   views.
+
+Targets at release 1.0.1
+------------------------
+
+The README gave this table while release 1.0.1 was the signed-off
+release. Its figures come from the runs above and from the run records
+that the README named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 28 20
+
+   * - Target
+     - Specification
+     - Measured
+     - State
+   * - Throughput (workload run)
+     - 1 symbol per cycle
+     - 1.0
+     - closed
+   * - Bench, every run bit-exact against the model
+     - all pass
+     - all pass
+     - closed
+   * - Coverage of lines and branches
+     - 90%
+     - 99.6% and 99.2%
+     - closed
+   * - Mutants caught, all and control
+     - 26 of 30, 14 of 20
+     - 30 of 30, 20 of 20
+     - closed
+   * - Setup at SS, ``clk`` 937.5 MHz, 32 ps uncertainty, 5% derates
+     - slack >= 0
+     - +7.3 ps
+     - closed
+   * - Hold at FF and TT, both modes
+     - slack >= 0
+     - +11.3 ps at FF, +17.3 ps at TT
+     - closed
+   * - Placed timing at SS before the clock tree
+     - within 5% of the period (-53 ps)
+     - +4.8 ps after placement and -50.0 ps with the scan chains stitched, ideal clocks
+     - closed
+   * - Slew on the bus crossing (review R10)
+     - 320 ps
+     - 196.7 ps at SS (``bus_slew``), 299 ps on the worst
+       pin of the block
+     - closed
+   * - Port registers against the mean clock arrival
+     - 5% of the period or 30 ps
+     - 28.5 ps at SS
+     - closed
+   * - Clock-pin slew at TT
+     - 60 ps
+     - 45.6 ps (clock skew 85 ps)
+     - closed
+   * - Routing, DRC and LVS
+     - no marker
+     - 0 opens and shorts, 0 DRC markers judged in the drawn windows,
+       LVS by tracing clean
+     - closed
+   * - Static IR drop
+     - 3% per rail
+     - 1.16% on VDD, 1.33% on VSS
+     - closed, estimate
+   * - SLVT share of cells
+     - at most 28%
+     - 18.6% of 67,748 cells
+     - closed
+   * - Idle and half-load power against full load, TT
+     - at most 12% and 60%
+     - idle 5.4%, half load 55.1% of 29.57 mW (standard cells);
+       54.7 mW with the SRAMs in sign-off's power check
+     - closed, estimate
+   * - Outline
+     - 1.5:1, 53% at first synthesis, frozen die at most 21,523.0 um2
+     - core 174.69 x 114.48 um (1.526:1), die 181.17 x 118.80 um
+       (21,523.0 um2), 53.0% at first synthesis, 56.6% final
+     - closed
+   * - Placed cells
+     - about 50,000 (estimate)
+     - 67,748 standard cells, 61,083 without buffers and ties, at
+       ``TAPS`` = 4
+     - above the estimate, within the 100,000 ceiling
+   * - Scan
+     - full scan, about 8 chains
+     - 4,879 flops in 8 chains, every chain shifts
+     - closed
+   * - Crossings, exceptions
+     - every crossing listed, every exception reasoned
+     - pass
+     - closed
+   * - Liberty models timed in a top against the flat block, setup and
+       hold at SS, TT and FF, resets included
+     - never better than flat beyond 6 ps, never worse beyond 40 ps
+     - at most 4.4 ps better on the port groups and 5.0 ps on the resets,
+       at most 14.5 ps worse
+     - closed
+   * - Abstract pins and obstructions
+     - pins on their edges, layers and tracks, reachable, M1 to M7
+       obstructed elsewhere
+     - 416 signal pins placed as the floorplan places them, each open by
+       0.072 um on its layer, M1 to M7 obstructed over the rest of the die
+     - closed
+   * - Abstract routed in a top
+     - every signal pin connected, no DRC marker, no open
+     - 416 of 416 pins connected, 0 markers, 0 open nets
+     - closed
+   * - Layout against release 1.0
+     - unchanged
+     - DEF equal, GDS equal without its dates
+     - closed

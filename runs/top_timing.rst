@@ -280,9 +280,10 @@ flat, positive reads better in the top) without judging it, and fails
 only when a session stops or a group is missing. Its negative run names a
 cell that no library holds and must fail. It ran first with the scripts of
 ``661674d`` on the release 1.0.1 build and views, where ``clk`` loaded
-17.3 fF, and then with the scripts of ``3ba9de5`` on the development build
-of release 1.1 (the run record Release 1.1, section Development build),
-where each clock pin loads one buffer.
+17.3 fF, then with the scripts of ``3ba9de5`` on the development build of
+release 1.1 (the run record Release 1.1, section Development build), where
+each clock pin loads one buffer, and last in ``make signoff`` of the
+release 1.1 build (the run record Release 1.1, section Release build).
 
 .. list-table:: Largest differences at SS (ps)
    :header-rows: 1
@@ -307,6 +308,14 @@ where each clock pin loads one buffer.
      - ``BUFx12_ASAP7_75t_R``
      - +4.7 (``rst_n`` setup)
      - -14.0 (``dec_*`` hold)
+   * - 1.1, release build
+     - ``INVx1_ASAP7_75t_R``
+     - +7.4 (``rdb_out`` setup)
+     - -14.4 (``dec_*`` hold)
+   * - 1.1, release build
+     - ``BUFx12_ASAP7_75t_R``
+     - +4.7 (``rst_n`` setup)
+     - -14.0 (``dec_*`` hold)
 
 On release 1.0.1 most of the dependence came from the clock pin: a weaker
 driver slowed the 17.3 fF clock edge more than the model's calibration
@@ -318,43 +327,45 @@ SS) are within 1 ps of those with the specification's driver (13.8 ps on
 worst path. The better readings that remain (up to 7.8 ps, against 5.4 ps
 with the specification's driver) come from each data pin's own load.
 
+The tables below are those of the release build.
+
 .. code-block:: none
 
    Driver INVx1_ASAP7_75t_R, slack in ps, positive differences read better than the flat block
 
    Group     Check  SS flat   SS top SS diff  TT flat   TT top TT diff  FF flat   FF top FF diff
-   smp_*     setup    299.0    302.4    +3.4    400.7    402.3    +1.6    452.9    453.5    +0.6
-   smp_*     hold      34.6     37.8    +3.2     17.9     19.7    +1.9     11.1     12.2    +1.1
-   rdb_in    setup    119.8    123.5    +3.6    231.6    233.4    +1.8    292.3    293.0    +0.6
-   rdb_in    hold      49.8     52.6    +2.8     25.8     28.5    +2.7     10.7     11.6    +0.9
-   reg_in    setup   2075.6   2081.3    +5.6   2162.2   2164.8    +2.5   2208.1   2209.1    +1.0
-   reg_in    hold      68.4     71.6    +3.2     41.6     44.1    +2.5     24.8     26.4    +1.6
-   dec_*     setup    301.6    306.9    +5.3    390.0    394.2    +4.3    440.8    444.3    +3.5
-   dec_*     hold     133.3    118.8   -14.6     86.1     78.9    -7.3     59.4     55.4    -4.0
-   rdb_out   setup     20.1     27.9    +7.8    153.7    158.2    +4.5    225.8    229.4    +3.6
-   rdb_out   hold     117.1    107.4    -9.8     72.0     66.7    -5.3     46.9     43.4    -3.4
-   reg_out   setup   2171.3   2177.1    +5.8   2234.5   2239.1    +4.5   2269.2   2272.9    +3.7
-   reg_out   hold     114.0    104.6    -9.4     73.5     68.3    -5.2     49.8     46.3    -3.4
-   rst_n     setup    995.5   1002.8    +7.2   1019.2   1023.5    +4.3   1032.7   1035.1    +2.4
+   smp_*     setup    298.7    302.2    +3.5    401.1    402.7    +1.7    454.9    455.5    +0.6
+   smp_*     hold      30.8     33.7    +2.9     13.7     15.5    +1.8      6.8      7.8    +1.0
+   rdb_in    setup    121.9    125.7    +3.8    234.0    235.8    +1.8    296.8    297.5    +0.7
+   rdb_in    hold      58.2     60.7    +2.4     31.2     33.4    +2.2     14.1     14.9    +0.8
+   reg_in    setup   2077.1   2082.8    +5.7   2163.2   2165.8    +2.6   2208.8   2209.8    +1.0
+   reg_in    hold      69.8     72.6    +2.8     42.5     44.8    +2.3     25.2     26.7    +1.5
+   dec_*     setup    304.8    309.7    +4.9    390.8    394.8    +4.0    439.9    443.3    +3.4
+   dec_*     hold     135.4    121.0   -14.4     89.4     82.2    -7.2     63.5     59.4    -4.1
+   rdb_out   setup     23.7     31.2    +7.4    153.8    158.0    +4.2    223.7    227.2    +3.5
+   rdb_out   hold     108.5     98.8    -9.7     67.5     62.3    -5.2     44.8     41.4    -3.4
+   reg_out   setup   2172.8   2178.2    +5.4   2235.3   2239.7    +4.3   2269.6   2273.2    +3.6
+   reg_out   hold     113.9    104.6    -9.3     73.4     68.3    -5.1     49.7     46.3    -3.4
+   rst_n     setup    995.8   1002.9    +7.1   1019.4   1023.6    +4.2   1032.8   1035.2    +2.4
    reg_rst_n setup    993.7    999.5    +5.8   1017.7   1021.0    +3.3   1031.6   1033.5    +1.9
 
    Driver BUFx12_ASAP7_75t_R, slack in ps, positive differences read better than the flat block
 
    Group     Check  SS flat   SS top SS diff  TT flat   TT top TT diff  FF flat   FF top FF diff
-   smp_*     setup    307.5    311.8    +4.3    406.3    408.1    +1.8    456.5    457.0    +0.4
-   smp_*     hold      34.6     32.7    -2.0     17.8     16.6    -1.2     11.1     10.3    -0.8
-   rdb_in    setup    129.5    133.7    +4.2    238.1    239.7    +1.7    296.2    296.6    +0.4
-   rdb_in    hold      48.8     47.0    -1.8     26.2     25.1    -1.1     11.2     10.2    -0.9
-   reg_in    setup   2090.7   2093.1    +2.4   2171.3   2172.1    +0.7   2213.4   2213.4    +0.1
-   reg_in    hold      69.5     67.5    -2.0     42.8     41.6    -1.2     25.7     25.1    -0.7
-   dec_*     setup    301.6    302.8    +1.3    390.0    392.0    +2.0    440.8    443.1    +2.2
-   dec_*     hold     133.3    119.3   -14.0     86.1     79.0    -7.2     59.4     55.4    -4.0
-   rdb_out   setup     20.1     23.9    +3.8    153.7    155.9    +2.2    225.8    228.2    +2.4
-   rdb_out   hold     117.1    107.9    -9.2     72.0     66.8    -5.2     46.9     43.4    -3.4
-   reg_out   setup   2171.3   2173.5    +2.1   2234.5   2237.0    +2.5   2269.2   2271.8    +2.6
-   reg_out   hold     114.0    104.8    -9.2     73.5     68.2    -5.3     49.8     46.2    -3.5
-   rst_n     setup   1004.5   1009.2    +4.7   1024.6   1027.7    +3.1   1035.7   1037.6    +1.9
-   reg_rst_n setup    999.7   1004.3    +4.6   1021.2   1024.2    +3.0   1033.6   1035.4    +1.9
+   smp_*     setup    306.7    311.0    +4.4    406.4    408.2    +1.8    458.4    458.8    +0.5
+   smp_*     hold      31.1     29.2    -2.0     13.9     12.7    -1.2      6.9      6.2    -0.8
+   rdb_in    setup    131.1    135.3    +4.2    240.1    241.8    +1.7    300.5    300.9    +0.4
+   rdb_in    hold      56.9     55.2    -1.7     31.1     30.1    -1.0     14.4     13.6    -0.9
+   reg_in    setup   2091.8   2094.2    +2.4   2172.1   2172.8    +0.8   2213.9   2214.0    +0.1
+   reg_in    hold      70.5     68.6    -1.9     43.4     42.3    -1.1     26.0     25.4    -0.6
+   dec_*     setup    304.8    306.2    +1.4    390.8    392.9    +2.1    439.9    442.2    +2.3
+   dec_*     hold     135.4    121.4   -14.0     89.4     82.3    -7.2     63.5     59.4    -4.1
+   rdb_out   setup     23.8     27.7    +3.9    153.8    156.1    +2.3    223.7    226.2    +2.5
+   rdb_out   hold     108.5     99.2    -9.3     67.5     62.3    -5.2     44.8     41.4    -3.4
+   reg_out   setup   2172.8   2175.0    +2.3   2235.3   2238.0    +2.6   2269.6   2272.3    +2.7
+   reg_out   hold     113.9    104.7    -9.2     73.4     68.1    -5.3     49.7     46.2    -3.5
+   rst_n     setup   1004.4   1009.2    +4.7   1024.5   1027.6    +3.1   1035.7   1037.6    +1.9
+   reg_rst_n setup    999.8   1004.4    +4.6   1021.3   1024.2    +3.0   1033.6   1035.4    +1.9
 
 Not checked
 -----------
