@@ -91,7 +91,7 @@ proc cell_kind {inst} {
     }
     if {[string match ICG* $master_name]} { return clock_gate }
     if {[string match TIE* $master_name]} { return tie }
-    if {[regexp {^(clkbuf_|clkload|delaybuf_)} $name]} { return clock_tree }
+    if {[regexp {^(clkbuf_|clkload|delaybuf_)} $name] || [regexp {^(reg_)?clk_entry_buf$} $name]} { return clock_tree }
     if {[regexp {^_[0-9]+_$} $name]} { return logic }
     if {[regexp {^(input|output)[0-9]+$} $name]} { return port_buffer }
     if {[regexp {^hold[0-9]+$} $name]} { return hold_buffer }
