@@ -518,6 +518,59 @@ passes with it, and the rule counts it in ``det_reg_port``. It is a fault of
 the ECO script (review finding R13). The edit was removed, and the ECO run
 record, section Chain-0 buffer removed, gives the trial without it.
 
+Release 1.1
+-----------
+
+``make cell_breakdown cell_breakdown-negative`` ran on the release 1.1
+build of ``fb7c88c`` from a clean checkout of ``a5fafde`` on 26 December.
+The breakdown of ``fd2f623`` and earlier stopped on
+``cannot classify clk_entry_buf (BUFx12_ASAP7_75t_L)``, because the entry
+buffers of release 1.1 were new names; ``a5fafde`` counts them in the clock
+tree. Both targets then passed, and the synthesis tables equal those above,
+since the netlist of release 1.1 is that of release 1.0 (65,955 cells).
+The final database gave:
+
+.. code-block:: none
+
+   final by unit             cells   flops   area um2
+   det_input                   277      65       43.5
+   det_bmu                   24273    1280     3012.0
+   det_acs                    7138     478      971.8
+   det_coef                  27269    2240     3313.6
+   det_traceback              2789     351      349.2
+   det_seed                   2679      38      260.2
+   det_regs                    335      51       44.6
+   det_reg_port                335      86       51.6
+   det_passthru               1097     288      169.8
+   lakebed_det                  15       2        1.7
+   scan                        521       0       54.1
+   shared                       28       0        3.0
+   clock tree                  694       0      126.5
+   total                     67450    4879     8401.7
+
+   final by class            cells   flops   area um2
+   flop                       4879    4879     1780.7
+   clock gate                   19       0        5.8
+   logic                     50992       0     5775.2
+   logic inverter             5193       0      235.3
+   port buffer                 397       0       28.9
+   repair buffer              4409       0      360.4
+   hold buffer                 346       0       34.7
+   clock tree                  694       0      126.5
+   scan buffer                   8       0        0.6
+   scan logic                    8       0        0.6
+   scan repair buffer          165       0       18.1
+   scan hold buffer            339       0       34.6
+   tap                        2850       0       83.1
+   filler                   293377       0     8194.2
+   scan port buffer              1       0        0.2
+   total                    363677    4879    16678.9
+
+Against the build above, the block places 300 cells fewer (67,450). The
+clock tree has 694 cells with the two entry buffers, 8 more than the 686 of
+that build, and the hold buffers are 685 (346 functional and 339 on shift
+paths), against 1,145 there.
+
 Not checked
 -----------
 

@@ -674,7 +674,9 @@ Not run
   Draws on the release 1.1 GDS).
 - ``make signoff`` on a clean checkout of ``fd2f623``, whose scripts hold
   the two mended negative runs.
-- ``make formal`` and the cell breakdown were not run on this build.
+- ``make formal`` was not run for this release; the RTL is that of
+  release 1.0. The cell breakdown ran from ``a5fafde`` (the run record Cell
+  breakdown at TAPS 4, section Release 1.1).
 - Release 1.0.1 was not rebuilt. Its commit ``a02b377`` is unchanged, and
   ``make layout_compare`` from a checkout of it on its existing release
   build folder passed on 26 December, with the DEF and GDS equal to
