@@ -666,6 +666,13 @@ to this layout, the DEF byte for byte and the GDS without its stream dates.
 Release 1.0 and 1.0.1 keep ``runs/layout_1_0.sha256`` at their own commits.
 The layout picture ``doc/layout.png`` is this build's ``7_eco.png``.
 
+CI
+--
+
+``.ci/run`` with an empty ``HOME`` passed on clean checkouts of ``2acd7e8``
+(beside the release build, 20 minutes) and ``1e60f85`` (19 minutes). The
+commit after ``1e60f85`` changes only the README and this record.
+
 Not run
 -------
 
