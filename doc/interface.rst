@@ -9,8 +9,10 @@ Ports
 -----
 
 Every input is sampled on the rising edge of its clock, and every output is
-driven from a register. A cycle in the tables below is one ``clk`` cycle
-unless it says ``reg_clk``.
+driven from a register. An input presented in cycle ``t`` is sampled at the
+rising edge that ends cycle ``t``, and an output driven in cycle ``t`` changes
+at the rising edge that begins it. A cycle in the tables below is one ``clk``
+cycle unless it says ``reg_clk``.
 
 .. list-table:: Samples (west edge, ``clk``)
    :header-rows: 1
@@ -262,7 +264,8 @@ which sample ``i + 257`` of that sector is presented. The last 257 decisions
 of a sector leave after the sector end, in order and at most one per cycle,
 followed by ``dec_sector_end``, all within 480 cycles of the sector-end
 cycle. For a given sector length the delay to ``dec_sector_end`` is
-always the same.
+always the same, except that a sector that ends before its seed load has
+finished takes up to three cycles more, because its drain waits for the load.
 
 Where requests meet
 -------------------
@@ -320,16 +323,19 @@ Where requests meet
      - The port may still see the channel in reset and treat the pair as both
        resets. The access in flight is then abandoned without an
        acknowledge, or carried out once. It never runs twice.
-   * - Register request during a channel reset, or in the first cycle after
-       any reset ends
+   * - Register request during either reset, or in the first cycle after any
+       reset ends
      - Held by the master and accepted once both domains are out of reset.
 
 Resets
 ------
 
 Each reset must be low for at least 16 ``clk`` cycles and 4 ``reg_clk``
-cycles. After ``rst_n`` rises, ``dec_valid``, ``dec_sector_end`` and
+cycles. At power-up both resets must be low together for at least that
+length, because each reset alone keeps the register handshake, whose state is
+random until then. After ``rst_n`` rises, ``dec_valid``, ``dec_sector_end`` and
 ``dec_bits`` are low (``dec_bits`` keeps its last value while ``dec_valid`` is
-low during operation), no sector is open, and the next sector start is
-accepted at once. After ``reg_rst_n`` rises, ``reg_ack`` and ``reg_rdata`` are
+low during operation), no sector is open, and a sector start is accepted from
+the fourth rising ``clk`` edge after the rise. A start at an earlier edge may
+be ignored, and it sets no status bit. After ``reg_rst_n`` rises, ``reg_ack`` and ``reg_rdata`` are
 low. ``rdb_out`` follows ``rdb_in`` through resets.

@@ -176,7 +176,10 @@ at ``k`` = 2, the reset value, and at ``k`` = 7 a tap drifts down by about
 half an LSB per symbol whatever the signal. The model shows the effect (taps
 27 LSBs low at ``k`` = 2 on the generated channel), and shifts above 4 suit
 only short sectors with good seeds. The rounding rule is the requirements'
-and is kept.
+and is kept. Without usable signal, as in a blank sector or a dropout of a
+few hundred symbols, the taps drift down at every ``k`` and the save stores
+them, so after such a sector you must write its seed set again, or read such
+sectors with LMS disabled, which saves the seed unchanged.
 
 Pipeline
 --------
@@ -291,8 +294,10 @@ The flush takes at most ``(64 - r) + (r + 64) + 3 x 64 + r`` reads and
 outputs, 384 cycles at ``r`` = 64. With the drain, the search, the save and
 the output pipeline, ``dec_sector_end`` comes within 480 cycles of the sector
 end cycle, which the 512-cycle gap covers. The sequence runs on its own
-schedule, so for a given sector length ``dec_sector_end`` always comes the
-same number of cycles after the sector end, whatever the register port does.
+schedule, so for a given sector length ``dec_sector_end`` comes the same
+number of cycles after the sector end, whatever the register port does, once
+the seed load of the sector has finished. The interface specification,
+section Sample stream, gives the delay of a sector that ends sooner.
 A sector with no symbol saves its seed taps unchanged, with the bits above
 them cleared, and gives ``dec_sector_end`` alone.
 
