@@ -61,7 +61,8 @@
       "+test=registers",
       "+test=reset_channel",
       "+test=reset_port",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=reset_handshake"
     ]
   },
   "spec": "doc/plan.rst",

@@ -32,6 +32,20 @@ module lakebed_det_tb;
     // Port resets from 0 to 2 ns after the end of a channel reset
     localparam int  AfterChannelTrials = 80;
 
+    // Channel resets from 6 ns before to 25 ns after an accepting edge
+    localparam real FallFirstNs  = -6.0;
+    localparam real FallLastNs   = 25.0;
+    localparam real FallStepNs   = 0.25;
+    localparam real SyncMarginNs = 0.1;
+
+    // Channel resets that fall 0 to 20 ns before the end of a port reset
+    localparam int  OverlapSteps  = 81;
+    localparam real OverlapStepNs = 0.25;
+    localparam int  OverlapPasses = 6;
+
+    // Failing trials after which a handshake sweep stops
+    localparam int  SweepFailTrials = 2;
+
     // Register map
     localparam logic [10:0] AddrId     = 11'h000;
     localparam logic [10:0] AddrCtrl   = 11'h001;
@@ -653,11 +667,16 @@ module lakebed_det_tb;
         end
     end
 
-    // Time of the last reg_ack rise
+    // Time, edge and count of reg_ack rises
     real ack_rise_time = 0.0;
+    int  ack_rise_edge = 0;
+    int  ack_rise_count = 0;
 
-    always @(posedge reg_ack)
+    always @(posedge reg_ack) begin
         ack_rise_time = $realtime;
+        ack_rise_edge = reg_edge;
+        ack_rise_count++;
+    end
 
     // Register port master
 
@@ -826,6 +845,8 @@ module lakebed_det_tb;
     int          channel_rise_cycle = 0;
     real         channel_rise_time = 0.0;
     real         port_rise_time = 0.0;
+    real         channel_fall_time = 0.0;
+    real         port_fall_time = 0.0;
     logic [31:0] status_expected = '0;
 
     task automatic channel_reset_begins();
@@ -854,10 +875,12 @@ module lakebed_det_tb;
             #0.03;
         if (channel) begin
             rst_n = 1'b0;
+            channel_fall_time = $realtime;
             channel_reset_begins();
         end
         if (port) begin
             reg_rst_n = 1'b0;
+            port_fall_time = $realtime;
             port_reset_edge = reg_edge;
             if (request_pending)
                 abandon_request = 1'b1;
@@ -1753,6 +1776,12 @@ module lakebed_det_tb;
 
     // Channel reset run
 
+    // Skip a wait whose time has passed, because a negative delay stops the simulator
+    task automatic wait_until(real time_ns);
+        if (time_ns > $realtime)
+            #(time_ns - $realtime);
+    endtask
+
     task automatic reset_at(bit channel, bit port, real delay_ns);
         #(delay_ns);
         pulse_resets(channel, port, reset_ns);
@@ -2360,6 +2389,258 @@ module lakebed_det_tb;
         finish_status_check("STATUS at the end");
     endtask
 
+    // Handshake reset run
+
+    localparam int AccessCtrlWrite  = 0;
+    localparam int AccessCtrlRead   = 1;
+    localparam int AccessStatusRead = 2;
+
+    function automatic string access_name(int kind);
+        case (kind)
+            AccessCtrlWrite: return "CTRL write";
+            AccessCtrlRead:  return "CTRL read";
+            default:         return "STATUS read";
+        endcase
+    endfunction
+
+    // Let rst_n fall offset_ns after the accepting edge of a CTRL or STATUS access. An access
+    // taken before or during the channel reset must run from its start after it. A fall in the
+    // last two reg_clk cycles before reg_ack cannot cross the port's reset synchronizer in time,
+    // so there the access may also count as finished before the reset.
+    task automatic access_across_channel_reset(int kind, real offset_ns);
+        real         accept_ns;
+        real         ack_ns;
+        bit          acked;
+        int          acks_before;
+        int          rises_before;
+        logic [31:0] data;
+        logic [31:0] ctrl_data;
+        logic [31:0] observed;
+        logic [31:0] after_value;
+        logic [31:0] before_value;
+        string       window;
+        string       expectation;
+        string       what;
+
+        // Set CTRL, and STATUS END for a STATUS read
+        reg_write_word(AddrCtrl, 32'h00000031);
+        if (kind == AccessStatusRead) begin
+            tick();
+            drive_end();
+            status_expected[StatusEnd] = 1'b1;
+            idle(4);
+        end
+
+        // Find the accepting edge, one and a half reg_clk cycles after this falling edge
+        while (port_busy)
+            @(negedge reg_clk);
+        @(negedge reg_clk);
+        accept_ns = $realtime + 1.5 * RegPeriodNs;
+        acks_before = ack_total;
+        rises_before = ack_rise_count;
+
+        fork
+            begin
+                if (kind == AccessCtrlWrite)
+                    reg_write_word(AddrCtrl, 32'h00000060);
+                else
+                    reg_read_word(kind == AccessCtrlRead ? AddrCtrl : AddrStatus, data);
+                acked = last_acked;
+                ack_ns = ack_rise_time;
+            end
+            begin
+                wait_until(accept_ns + offset_ns);
+                pulse_resets(1'b1, 1'b0, reset_ns);
+            end
+        join
+
+        // Wait out the hold after the reset, then count the acknowledges
+        wait_channel_ready();
+        repeat (ResumeCycles + 2)
+            @(negedge clk);
+        repeat (4)
+            @(negedge reg_clk);
+        if (!acked) begin
+            fail($sformatf("%s with rst_n %0.2f ns from the accepting edge was not acknowledged",
+                           access_name(kind), channel_fall_time - accept_ns));
+            return;
+        end
+        if (ack_total != acks_before + 1 || ack_rise_count != rises_before + 1)
+            fail($sformatf("%0d reg_ack rises for one %s with rst_n %0.2f ns from the accepting edge",
+                           ack_rise_count - rises_before, access_name(kind), channel_fall_time - accept_ns));
+
+        // Read CTRL back
+        reg_read_word(AddrCtrl, ctrl_data);
+
+        // Pick the outcome that the fall time allows
+        case (kind)
+            AccessCtrlWrite: begin
+                observed = ctrl_data;
+                after_value = 32'h00000060;
+                before_value = CtrlReset;
+            end
+            AccessCtrlRead: begin
+                observed = data;
+                after_value = CtrlReset;
+                before_value = 32'h00000031;
+            end
+            default: begin
+                observed = data & 32'h0000030F;
+                after_value = 32'd0;
+                before_value = 32'd1 << StatusEnd;
+            end
+        endcase
+        if (channel_fall_time < ack_ns - 2.0 * RegPeriodNs - SyncMarginNs)
+            window = "after";
+        else if (channel_fall_time > ack_ns)
+            window = "before";
+        else
+            window = "either";
+
+        if (window == "after")
+            expectation = $sformatf("%08h as after the reset", after_value);
+        else if (window == "before")
+            expectation = $sformatf("%08h as before the reset", before_value);
+        else
+            expectation = $sformatf("%08h or %08h", after_value, before_value);
+        what = (kind == AccessCtrlWrite) ? "CTRL read back" : "read";
+
+        if ((window == "after" && observed != after_value)
+                || (window == "before" && observed != before_value)
+                || (observed != after_value && observed != before_value))
+            fail($sformatf("%s, rst_n at %0.3f ns (%0.3f ns from the accepting edge, %0.3f ns from reg_ack): %s %08h, expected %s",
+                           access_name(kind), channel_fall_time, channel_fall_time - accept_ns,
+                           channel_fall_time - ack_ns, what, observed, expectation));
+        if (kind != AccessCtrlWrite && ctrl_data != CtrlReset)
+            fail($sformatf("CTRL is %08h after a %s with rst_n %0.2f ns from the accepting edge, expected %08h",
+                           ctrl_data, access_name(kind), channel_fall_time - accept_ns, CtrlReset));
+    endtask
+
+    // Start a port reset with the port idle after a CTRL write, or cut a second CTRL write with
+    // it, and let rst_n fall overlap_ns before the port reset ends. The port must give no
+    // acknowledge for either write after the resets, run neither again, and answer the first
+    // requests after the resets with their own data.
+    task automatic port_reset_meets_channel_reset(bit cut, real overlap_ns, real phase);
+        real         accept_ns;
+        real         port_fall_ns;
+        int          rises_before;
+        string       setting;
+
+        setting = cut ? "write cut" : "port idle";
+
+        // Read ID first in half the trials, so that the resets meet the handshake in either state
+        if (random_range(0, 1) == 1)
+            reg_check(AddrId, case_id, '1, "ID read before the resets");
+        reg_write_word(AddrCtrl, 32'h00000050);
+        if (!last_acked)
+            fail("CTRL write before the resets was not acknowledged");
+        rises_before = ack_rise_count;
+
+        // Place the port reset up to one reg_clk cycle after reg_req falls, or up to half a
+        // reg_clk cycle before the accepting edge of the cut write. Falling before that edge
+        // keeps the cut write's reg_ack clear of the three edges that the port reset takes to act.
+        if (!cut) begin
+            port_fall_ns = $realtime + phase * RegPeriodNs;
+        end else begin
+            while (port_busy)
+                @(negedge reg_clk);
+            @(negedge reg_clk);
+            accept_ns = $realtime + 1.5 * RegPeriodNs;
+            port_fall_ns = accept_ns - 0.1 - phase * (RegPeriodNs / 2.0 - 0.2);
+        end
+
+        fork
+            begin
+                if (cut)
+                    reg_write_word(AddrCtrl, 32'h00000061);
+            end
+            begin
+                wait_until(port_fall_ns);
+                pulse_resets(1'b0, 1'b1, reset_ns);
+            end
+            begin
+                wait_until(port_fall_ns + reset_ns - overlap_ns);
+                pulse_resets(1'b1, 1'b0, reset_ns);
+            end
+        join
+
+        // Allow the cut write one reg_ack in the edges before the port reset acts
+        if (cut && ack_rise_count == rises_before + 1 && ack_rise_edge - port_reset_edge <= 3)
+            rises_before++;
+        if (ack_rise_count != rises_before)
+            fail($sformatf("reg_ack at %0.3f ns with reg_req low, %s; reg_rst_n %0.3f to %0.3f ns, rst_n %0.3f to %0.3f ns",
+                           ack_rise_time, setting, port_fall_time,
+                           port_rise_time, channel_fall_time, channel_rise_time));
+
+        // Ask in the first cycle after both resets
+        rises_before = ack_rise_count;
+        reg_check(AddrId, case_id, '1, $sformatf("ID read at once after resets overlapping by %0.3f ns, %s",
+                                                   port_rise_time - channel_fall_time, setting));
+        reg_check(AddrCtrl, CtrlReset, '1, $sformatf("CTRL after resets overlapping by %0.3f ns, %s",
+                                                      port_rise_time - channel_fall_time, setting));
+        repeat (8)
+            @(negedge reg_clk);
+        if (ack_rise_count != rises_before + 2)
+            fail($sformatf("%0d reg_ack rises for two reads after resets overlapping by %0.3f ns",
+                           ack_rise_count - rises_before, port_rise_time - channel_fall_time));
+    endtask
+
+    task automatic run_reset_handshake();
+        int    failing_trials;
+        int    failures_before;
+        int    trials;
+        string setting;
+
+        load_case("smoke");
+        ack_limit = 1000;
+
+        // Sweep rst_n across CTRL and STATUS accesses
+        for (int kind = AccessCtrlWrite; kind <= AccessStatusRead; kind++) begin
+            $display("%s: rst_n from %0.1f to %0.1f ns around the accepting edge of a %s", test_name,
+                     FallFirstNs, FallLastNs, access_name(kind));
+            failing_trials = 0;
+            trials = 0;
+            for (int step = 0; FallFirstNs + step * FallStepNs <= FallLastNs + 0.001; step++) begin
+                failures_before = failures;
+                access_across_channel_reset(kind, FallFirstNs + step * FallStepNs);
+                trials++;
+                if (failures != failures_before)
+                    failing_trials++;
+                if (failing_trials == SweepFailTrials) begin
+                    $display("%s: stopped the %s sweep after %0d failing trials", test_name, access_name(kind),
+                             failing_trials);
+                    break;
+                end
+            end
+            $display("%s: %0d trials of a %s across rst_n", test_name, trials, access_name(kind));
+        end
+
+        // Sweep the overlap of rst_n with the end of reg_rst_n
+        for (int cut = 0; cut < 2; cut++) begin
+            setting = (cut == 1) ? "CTRL write cut" : "port idle";
+            $display("%s: rst_n 0 to %0.1f ns before the end of reg_rst_n, %s", test_name,
+                     (OverlapSteps - 1) * OverlapStepNs, setting);
+            failing_trials = 0;
+            trials = 0;
+            for (int pass = 0; pass < OverlapPasses && failing_trials < SweepFailTrials; pass++) begin
+                for (int step = 0; step < OverlapSteps; step++) begin
+                    failures_before = failures;
+                    port_reset_meets_channel_reset(cut, step * OverlapStepNs, random_range(0, 999) / 1000.0);
+                    trials++;
+                    if (failures != failures_before)
+                        failing_trials++;
+                    if (failing_trials == SweepFailTrials) begin
+                        $display("%s: stopped the overlap sweep after %0d failing trials", test_name,
+                                 failing_trials);
+                        break;
+                    end
+                end
+            end
+            $display("%s: %0d trials of overlapping resets, %s", test_name, trials, setting);
+        end
+        finish_status_check("STATUS at the end");
+    endtask
+
     // Main
 
     initial begin
@@ -2382,6 +2663,7 @@ module lakebed_det_tb;
             "half":       watchdog_ns = 40000.0;
             "gaps":       watchdog_ns = 60000.0;
             "reset_port": watchdog_ns = 100000.0;
+            "reset_handshake": watchdog_ns = 400000.0;
             "sector_ends": watchdog_ns = 80000.0;
             default:      watchdog_ns = 30000.0;
         endcase
@@ -2401,6 +2683,7 @@ module lakebed_det_tb;
             "reset_channel": run_reset_channel();
             "reset_port":    run_reset_port();
             "reset_both":    run_reset_both();
+            "reset_handshake": run_reset_handshake();
             default:         fail($sformatf("unknown test %s", test_name));
         endcase
         idle(20);
