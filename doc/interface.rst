@@ -313,16 +313,27 @@ Where requests meet
      - The access is kept and carried out from its start after the channel
        reset, then acknowledged. A configuration write made so lands after
        the reset has cleared CTRL.
+   * - ``rst_n`` falling less than two ``reg_clk`` cycles before the edge at
+       which ``reg_ack`` rises
+     - The port sees the reset too late to hold the acknowledge back. The
+       access counts as finished before the reset: it is acknowledged with
+       its result from before the reset, and the reset then clears CTRL and
+       STATUS.
    * - ``reg_rst_n`` while an access is in flight
      - The access finishes on the channel side. Its acknowledge is dropped,
        and the port accepts no request until it has finished.
    * - Both resets together, overlapping by the minimum length
      - The handshake is cleared on both sides, and an access in flight is
        abandoned. A seed word is written whole or not at all.
+   * - ``rst_n`` falling while ``reg_rst_n`` is low, up to its rise
+     - Taken as both resets where the channel side sees the two overlap, and
+       otherwise as a port reset followed by a channel reset. Either way no
+       ``reg_ack`` comes without a request, an access cut by the port reset is
+       carried out at most once and not acknowledged, and CTRL is cleared.
    * - ``reg_rst_n`` falling within a few ns after ``rst_n`` has risen
-     - The port may still see the channel in reset and treat the pair as both
-       resets. The access in flight is then abandoned without an
-       acknowledge, or carried out once. It never runs twice.
+     - The channel side may still see both resets, and then abandons the
+       access in flight. Otherwise the access is carried out once. Its
+       acknowledge is dropped either way, and it never runs twice.
    * - Register request during either reset, or in the first cycle after any
        reset ends
      - Held by the master and accepted once both domains are out of reset.

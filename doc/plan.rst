@@ -329,7 +329,7 @@ write data stay in the port's registers until the access has finished. The
 request crosses to ``clk`` as a toggle through a two-flop synchronizer, and
 the acknowledge returns as a toggle through another. Read data is held on the
 channel side from the acknowledge toggle until the next request, so it is
-stable for two ``reg_clk`` cycles before it is captured.
+stable for three ``reg_clk`` cycles before it is captured.
 
 Configuration and status live in the ``clk`` domain. A write to CTRL is seen
 at the next sector start. A status bit set in the cycle of a write-one-to-clear
@@ -378,14 +378,28 @@ gate follows the same rule.
        flight is abandoned
      - the SRAM contents, the pass-through stages
 
-The port accepts no request while the channel domain is in reset, as seen
-through a two-flop synchronizer of the channel reset, and the channel side
-serves no request until 16 ``clk`` cycles after its reset has ended. The hold
-keeps a port reset that starts just after a channel reset from being taken,
-on the two sides, as one lone reset and as both together, which could run an
-access twice. The master holds
-``reg_req`` until ``reg_ack``, so a request made during a channel reset is
-accepted when the reset ends.
+The port also synchronizes ``rst_n``, by two ``reg_clk`` flops, and accepts
+no request while it sees the channel reset. Because a channel reset can clear
+what an access did after the channel side has answered it, the port delivers
+each acknowledge one ``reg_clk`` cycle after the toggle arrives and holds it
+back while it sees ``rst_n`` low. Once it sees ``rst_n`` high again it
+requests a held-back access once more, from the same captured request, and
+acknowledges only the repeat. A fall of ``rst_n`` in the last two ``reg_clk``
+cycles before ``reg_ack`` is seen too late, and the access then counts as
+finished before the reset. The channel side serves no request until 16
+``clk`` cycles after its reset has ended, so that no access served after the
+reset is answered before the port has decided.
+
+Only the channel side judges whether the two resets came together, from its
+own synchronized copy of ``reg_rst_n``. It then clears its acknowledge toggle
+and raises a flag that stays up until its 16-cycle hold ends. The port sees
+the flag through two flops, clears its request toggle to match, and forgets
+any access in flight. The two sides so clear the handshake together whatever
+the spacing of the resets, and no access runs twice and no acknowledge comes
+without a request.
+
+The master holds ``reg_req`` until ``reg_ack``, so a request made during
+either reset is accepted when it ends.
 
 Each reset must be held low for at least 16 ``clk`` cycles and at least 4
 ``reg_clk`` cycles, which is 20 ns in ``func``. This covers the two-flop

@@ -16,18 +16,22 @@ module det_reg_port (
     output logic [31:0] request_wdata,
     input  logic        ack_toggle,
     input  logic [31:0] read_data,
-    input  logic        channel_in_reset
+    input  logic        handshake_reset,
+    input  logic        rst_n
 );
 
     logic        reset_n_sync;
+    logic        channel_reset_n_sync;
     logic        port_reset;
+    logic        channel_reset;
     logic        ack_toggle_sync;
-    logic        channel_reset_sync;
     logic        handshake_clear;
 
     logic        request_toggle_q;
     logic        ack_last_q;
+    logic        ack_ready_q;
     logic        drop_ack_q;
+    logic        channel_reset_q;
     logic        reg_ack_q;
     logic        request_write_q;
     logic [10:0] request_address_q;
@@ -38,18 +42,28 @@ module det_reg_port (
     logic        ack_event;
     logic        accept;
     logic        deliver;
+    logic        repeat_access;
+    logic        consume;
 
     logic        control_clk;
     logic        request_clk;
     logic        rdata_clk;
 
-    // Synchronize the reset and the channel-side flags
+    // Synchronize both resets, the acknowledge and the clear
     det_sync #(
         .WIDTH (1)
     ) u_reset_sync (
         .clk (reg_clk),
         .d   (reg_rst_n),
         .q   (reset_n_sync)
+    );
+
+    det_sync #(
+        .WIDTH (1)
+    ) u_channel_reset_sync (
+        .clk (reg_clk),
+        .d   (rst_n),
+        .q   (channel_reset_n_sync)
     );
 
     det_sync #(
@@ -62,61 +76,76 @@ module det_reg_port (
 
     det_sync #(
         .WIDTH (1)
-    ) u_channel_reset_sync (
+    ) u_clear_sync (
         .clk (reg_clk),
-        .d   (channel_in_reset),
-        .q   (channel_reset_sync)
+        .d   (handshake_reset),
+        .q   (handshake_clear)
     );
 
     assign port_reset = ~reset_n_sync;
-    assign handshake_clear = port_reset & channel_reset_sync;
+    assign channel_reset = ~channel_reset_n_sync;
 
     // Track the handshake
+    // A channel reset can undo an access that the channel side has already answered. The port
+    // delivers an acknowledge one cycle after it arrives and holds it back while rst_n is seen low.
+    // An access held back is requested again once rst_n has risen, and only the repeat is
+    // answered. The channel side's 16-cycle hold keeps the acknowledge of any access served after
+    // the reset from arriving before that decision.
     assign port_busy = request_toggle_q ^ ack_last_q;
     assign ack_event = ack_toggle_sync ^ ack_last_q;
-    assign accept = reg_req & ~reg_ack_q & ~port_busy & ~port_reset & ~channel_reset_sync;
-    assign deliver = ack_event & ~drop_ack_q & ~port_reset;
+    assign accept = reg_req & ~reg_ack_q & ~port_busy & ~port_reset & ~channel_reset
+                    & ~handshake_clear;
+    assign deliver = ack_event & ack_ready_q & ~drop_ack_q & ~port_reset & ~channel_reset
+                     & ~handshake_clear;
+    assign repeat_access = ack_event & port_busy & channel_reset_q & ~channel_reset & ~drop_ack_q
+                           & ~port_reset & ~handshake_clear;
+    assign consume = ack_event & (deliver | repeat_access | drop_ack_q | port_reset);
 
     det_clock_gate u_gate_control (
         .clk         (reg_clk),
-        .enable      (port_reset | reg_ack_q | ack_event),
+        .enable      (port_reset | channel_reset | channel_reset_q | handshake_clear | reg_ack_q
+                      | ack_event | accept),
         .test_enable (scan_en),
         .gated_clk   (control_clk)
     );
 
-    // Drop the acknowledge of a request that was outstanding at a port reset
     always_ff @(posedge control_clk) begin
-        ack_last_q <= ack_toggle_sync;
-
-        if (handshake_clear) begin
-            drop_ack_q <= 1'b0;
-        end else if (ack_event) begin
-            drop_ack_q <= 1'b0;
-        end else if (port_reset & port_busy) begin
-            drop_ack_q <= 1'b1;
-        end
-
+        channel_reset_q <= channel_reset;
+        ack_ready_q <= ack_event & ~consume & ~port_reset & ~channel_reset & ~handshake_clear;
         reg_ack_q <= deliver;
+
+        // Clear the toggles with the channel side, or follow the handshake
+        if (handshake_clear) begin
+            request_toggle_q <= 1'b0;
+            ack_last_q <= 1'b0;
+            drop_ack_q <= 1'b0;
+        end else begin
+            if (accept | repeat_access) begin
+                request_toggle_q <= ~request_toggle_q;
+            end
+
+            if (consume) begin
+                ack_last_q <= ack_toggle_sync;
+            end
+
+            // Drop the acknowledge of a request that was outstanding at a port reset
+            if (consume) begin
+                drop_ack_q <= 1'b0;
+            end else if (port_reset & port_busy) begin
+                drop_ack_q <= 1'b1;
+            end
+        end
     end
 
     // Capture the request
-    // Both resets together idle the port by copying the channel's toggle, which the channel side
-    // clears at the same time. The address and data registers load as well then, which is harmless
-    // because nothing reads them before the next accepted request.
     det_clock_gate u_gate_request (
         .clk         (reg_clk),
-        .enable      (accept | handshake_clear),
+        .enable      (accept),
         .test_enable (scan_en),
         .gated_clk   (request_clk)
     );
 
     always_ff @(posedge request_clk) begin
-        if (handshake_clear) begin
-            request_toggle_q <= ack_toggle_sync;
-        end else begin
-            request_toggle_q <= ~request_toggle_q;
-        end
-
         request_write_q <= reg_write;
         request_address_q <= reg_addr;
         request_wdata_q <= reg_wdata;

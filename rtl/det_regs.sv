@@ -13,7 +13,7 @@ module det_regs #(
     input  logic        reg_rst_n,
     output logic        ack_toggle,
     output logic [31:0] read_data,
-    output logic        channel_in_reset,
+    output logic        handshake_reset,
     output logic [6:0]  ctrl,
     input  logic        status_lead,
     input  logic        status_gap,
@@ -39,7 +39,7 @@ module det_regs #(
 
     logic        ack_toggle_q;
     logic [31:0] read_data_q;
-    logic        channel_in_reset_q;
+    logic        handshake_reset_q;
     logic        lms_enable_q;
     logic [2:0]  lms_shift_q;
     logic [3:0]  status_q;
@@ -132,12 +132,12 @@ module det_regs #(
 
     assign ack_toggle = ack_toggle_q;
     assign read_data = read_data_q;
+    assign handshake_reset = handshake_reset_q;
 
     // Keep configuration and status
     assign status_set = {status_start, status_end, status_gap, status_lead};
     assign status_clear = status_write ? request_wdata[3:0] : 4'd0;
     assign config_active = rst
-                           | channel_in_reset_q
                            | (|resume_count_q)
                            | ctrl_write
                            | status_write
@@ -150,14 +150,21 @@ module det_regs #(
         .gated_clk   (config_clk)
     );
 
+    // Tell the port that the handshake was cleared
+    // Only this side judges whether the two resets came together. The flag stays up through the
+    // 16-cycle hold, long enough for the port to see it and clear its own toggles to match.
     always_ff @(posedge config_clk) begin
-        channel_in_reset_q <= rst;
+        if (handshake_clear) begin
+            handshake_reset_q <= 1'b1;
+        end else if (~rst & (resume_count_q == 5'd1)) begin
+            handshake_reset_q <= 1'b0;
+        end
     end
 
     // Hold requests for 16 cycles after a channel reset
-    // A port reset that starts just after the channel reset can still meet the stale reset flag in
-    // the port, which then idles its request toggle. The hold keeps the old toggle from being served
-    // until that change has arrived here.
+    // The port decides whether to repeat an access from the acknowledges that arrived before it
+    // saw the channel reset end, up to three reg_clk cycles after rst_n rises. The hold keeps any
+    // access served after the reset from being answered before then.
     always_ff @(posedge config_clk) begin
         if (rst) begin
             resume_count_q <= RESUME_CYCLES;
@@ -180,7 +187,6 @@ module det_regs #(
         end
     end
 
-    assign channel_in_reset = channel_in_reset_q;
     assign ctrl = {lms_shift_q, 3'd0, lms_enable_q};
 
 endmodule

@@ -85,7 +85,7 @@ module lakebed_det #(
     logic [31:0]           request_wdata;
     logic                  ack_toggle;
     logic [31:0]           read_data;
-    logic                  channel_in_reset;
+    logic                  handshake_reset;
     logic                  access_request;
     logic                  access_write;
     logic [9:0]            access_address;
@@ -243,7 +243,7 @@ module lakebed_det #(
         .reg_rst_n        (reg_rst_n),
         .ack_toggle       (ack_toggle),
         .read_data        (read_data),
-        .channel_in_reset (channel_in_reset),
+        .handshake_reset  (handshake_reset),
         .ctrl             (ctrl),
         .status_lead      (status_lead),
         .status_gap       (status_gap),
@@ -275,7 +275,8 @@ module lakebed_det #(
         .request_wdata    (request_wdata),
         .ack_toggle       (ack_toggle),
         .read_data        (read_data),
-        .channel_in_reset (channel_in_reset)
+        .handshake_reset  (handshake_reset),
+        .rst_n            (rst_n)
     );
 
     det_passthru u_passthru (

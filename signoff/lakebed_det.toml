@@ -43,9 +43,9 @@ to_ns = "window_end_ns"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_rst_sync.stage1_q"]
+to = ["u_rst_sync.stage1_q", "u_reg_port.u_channel_reset_sync.stage1_q"]
 modes = ["func"]
-reason = "the channel reset pin enters its two-flop synchronizer"
+reason = "the channel reset pin enters a synchronizer in each clock domain"
 
 [[crossing]]
 scheme = "reset"
@@ -56,8 +56,8 @@ reason = "the port reset pin enters a synchronizer in each clock domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.request_toggle", "u_regs.ack_toggle", "u_regs.channel_in_reset"]
-reason = "request and acknowledge toggles and the channel reset flag, each through two flops"
+from = ["u_reg_port.request_toggle", "u_regs.ack_toggle", "u_regs.handshake_reset"]
+reason = "request and acknowledge toggles and the handshake reset flag, each through two flops"
 
 [[crossing]]
 scheme = "qualified"
