@@ -2403,13 +2403,27 @@ module lakebed_det_tb;
         endcase
     endfunction
 
+    // Trials and outcomes of the sweep by access kind
+    int  post_required_trials [3];
+    int  either_trials [3];
+    int  pre_required_trials [3];
+    int  either_post_outcomes [3];
+    int  either_pre_outcomes [3];
+    int  post_outcomes [3];
+    int  pre_outcomes [3];
+    real latest_post_fall_ns [3];
+    real earliest_pre_fall_ns [3];
+
     // Let rst_n fall offset_ns after the accepting edge of a CTRL or STATUS access. An access
     // taken before or during the channel reset must run from its start after it. A fall in the
     // last two reg_clk cycles before reg_ack cannot cross the port's reset synchronizer in time,
-    // so there the access may also count as finished before the reset.
+    // so there the access counts as finished before the reset. Only falls within SyncMarginNs of
+    // that boundary may give either outcome.
     task automatic access_across_channel_reset(int kind, real offset_ns);
         real         accept_ns;
         real         ack_ns;
+        real         boundary_ns;
+        real         fall_ns;
         bit          acked;
         int          acks_before;
         int          rises_before;
@@ -2490,12 +2504,36 @@ module lakebed_det_tb;
                 before_value = 32'd1 << StatusEnd;
             end
         endcase
-        if (channel_fall_time < ack_ns - 2.0 * RegPeriodNs - SyncMarginNs)
+        boundary_ns = ack_ns - 2.0 * RegPeriodNs;
+        if (channel_fall_time < boundary_ns - SyncMarginNs)
             window = "after";
-        else if (channel_fall_time > ack_ns)
+        else if (channel_fall_time > boundary_ns + SyncMarginNs)
             window = "before";
         else
             window = "either";
+
+        // Count the trial by window and outcome
+        fall_ns = channel_fall_time - accept_ns;
+        if (window == "after")
+            post_required_trials[kind]++;
+        else if (window == "before")
+            pre_required_trials[kind]++;
+        else
+            either_trials[kind]++;
+
+        if (observed == after_value) begin
+            if (window == "either")
+                either_post_outcomes[kind]++;
+            if (post_outcomes[kind] == 0 || fall_ns > latest_post_fall_ns[kind])
+                latest_post_fall_ns[kind] = fall_ns;
+            post_outcomes[kind]++;
+        end else if (observed == before_value) begin
+            if (window == "either")
+                either_pre_outcomes[kind]++;
+            if (pre_outcomes[kind] == 0 || fall_ns < earliest_pre_fall_ns[kind])
+                earliest_pre_fall_ns[kind] = fall_ns;
+            pre_outcomes[kind]++;
+        end
 
         if (window == "after")
             expectation = $sformatf("%08h as after the reset", after_value);
@@ -2613,6 +2651,21 @@ module lakebed_det_tb;
                 end
             end
             $display("%s: %0d trials of a %s across rst_n", test_name, trials, access_name(kind));
+
+            // Report the windows and outcomes
+            $display("%s: %s windows: post required %0d, either %0d (post %0d, pre %0d), pre required %0d",
+                     test_name, access_name(kind), post_required_trials[kind], either_trials[kind],
+                     either_post_outcomes[kind], either_pre_outcomes[kind], pre_required_trials[kind]);
+            $display("%s: %s rst_n from the accepting edge: latest post-reset outcome %s, earliest pre-reset outcome %s",
+                     test_name, access_name(kind),
+                     post_outcomes[kind] == 0 ? "none" : $sformatf("%0.3f ns", latest_post_fall_ns[kind]),
+                     pre_outcomes[kind] == 0 ? "none" : $sformatf("%0.3f ns", earliest_pre_fall_ns[kind]));
+
+            // Fail a sweep that missed a required window, since it proves nothing about it
+            if (post_required_trials[kind] == 0)
+                fail($sformatf("no %s trial fell where the post-reset outcome is required", access_name(kind)));
+            if (pre_required_trials[kind] == 0)
+                fail($sformatf("no %s trial fell where the pre-reset outcome is required", access_name(kind)));
         end
 
         // Sweep the overlap of rst_n with the end of reg_rst_n
