@@ -507,3 +507,51 @@ because its own proof stops after about a minute. The bench did not change,
 so the draw was not run again. These proofs start from zeros and stand on
 the clock-gate model, as the earlier ones do. The two reset-term mutants
 (draw 3 mutant 4 and draw 4 mutant 110) remain listed and unproved.
+
+Draws on the mended register handshake
+--------------------------------------
+
+Commit ``5b896cc`` rewrote the handshake logic of ``det_reg_port`` and
+``det_regs``, which gives the draws new expressions to choose from. The
+draws with seeds 1, 3, 4 and 6 ran again on a clean checkout of ``74baf5a``
+(``--only mutants --seed N -j 3``, one after the other, 230 to 269 s each).
+All four passed the check's bar, and the default draw, in the function check
+of the same RTL, again caught 30 of 30 and 20 of 20.
+
+.. code-block:: none
+
+   note: survivor 109 (control): rtl/det_reg_port.sv:114: '~consume' stuck at 1 in 'ack_event & ~consume', in the logic of u_reg_port.ack_ready_q
+   note: survivor 109 (control): rtl/det_traceback.sv:145: the case match for 'FLUSH_IDLE: begin' stuck at 1, in the logic of u_traceback.decode_read
+
+.. list-table:: Survivors of each draw on the RTL of ``74baf5a``
+   :header-rows: 1
+
+   * - Draw
+     - Survivors
+     - Against the bench of ``d53c328``
+   * - seed 1
+     - 5, 92, 107, 108, 109
+     - 107 and 108 are the earlier 108 and 109, renumbered; 109 is new
+   * - seed 3
+     - 4, 100
+     - 100 is the earlier 99, renumbered
+   * - seed 4
+     - 95, 110
+     - the same
+   * - seed 6
+     - 31, 109
+     - 109 is the mutant of seed 1's earlier 108, which ``make formal``
+       proves
+
+Two survivors are new. Draw 6 mutant 109 is the ``FLUSH_IDLE`` case match
+that ``make formal`` proves equivalent as ``draw1_mutant108``. Draw 1
+mutant 109 drops ``~consume`` from the next state of ``ack_ready_q``, the
+flag that delays each acknowledge by one ``reg_clk`` cycle. The flag is then
+also set in the cycle after an acknowledge is delivered, dropped or repeated,
+but ``deliver`` needs an acknowledge that has arrived and not been consumed,
+and none can arrive in that cycle: after a delivery ``reg_ack`` blocks the
+next acceptance for a cycle, and any new toggle needs at least two
+``reg_clk`` edges to cross back. So the mutant changes nothing at the ports
+under any input that the interface allows. This is argued, not proved: the
+formal harnesses cover ``det_input`` and ``det_traceback`` only, and a proof
+for ``det_reg_port`` would need a model of the channel side's toggle.
