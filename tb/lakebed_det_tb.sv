@@ -43,6 +43,11 @@ module lakebed_det_tb;
     localparam real OverlapStepNs = 0.25;
     localparam int  OverlapPasses = 6;
 
+    // Both resets from 15 ns before to 2 ns after the reg_ack edge of a CTRL write
+    localparam real BothFirstNs = -15.0;
+    localparam real BothLastNs  = 2.0;
+    localparam int  BothPasses  = 4;
+
     // Failing trials after which a handshake sweep stops
     localparam int  SweepFailTrials = 2;
 
@@ -626,6 +631,8 @@ module lakebed_det_tb;
 
     // The port reset needs two synchronizer edges and one acting edge, so an
     // acknowledge can still appear in the first three reg_clk edges after it falls.
+    // It must still last one cycle there. The power-up reset is exempt, because the
+    // port state is random until that reset has acted.
     always @(posedge reg_clk) begin
         reg_edge = reg_edge + 1;
         if (!reg_rst_n && reg_edge - port_reset_edge > 3) begin
@@ -634,12 +641,14 @@ module lakebed_det_tb;
             previous_ack = 1'b0;
             held_rdata = '0;
         end else if (reg_edge - port_reset_edge <= 3) begin
+            if (reg_ack && previous_ack)
+                fail("reg_ack high for two reg_clk cycles as reg_rst_n falls");
             if (reg_ack && request_pending) begin
                 ack_data = reg_rdata;
                 request_pending = 1'b0;
                 ack_total++;
             end
-            previous_ack = 1'b0;
+            previous_ack = (port_reset_edge > 0) ? reg_ack : 1'b0;
             held_rdata = '0;
         end else begin
             if (reg_ack) begin
@@ -2623,10 +2632,70 @@ module lakebed_det_tb;
                            ack_rise_count - rises_before, port_rise_time - channel_fall_time));
     endtask
 
+    // Time the reg_ack of an undisturbed CTRL write from its accepting edge
+    task automatic measure_write_ack(output real ack_delay_ns);
+        real accept_ns;
+
+        while (port_busy)
+            @(negedge reg_clk);
+        @(negedge reg_clk);
+        accept_ns = $realtime + 1.5 * RegPeriodNs;
+        reg_write_word(AddrCtrl, 32'h00000060);
+        ack_delay_ns = last_acked ? ack_rise_time - accept_ns : -1.0;
+    endtask
+
+    // Let both resets fall offset_ns from the edge at which the reg_ack of a CTRL write would rise.
+    // The write gets at most one reg_ack, which only the edges before the port reset acts may
+    // carry, and the resets clear CTRL whether or not the write landed.
+    task automatic write_across_both_resets(real ack_delay_ns, real offset_ns, output bit acked);
+        real   accept_ns;
+        real   ack_edge_ns;
+        int    rises_before;
+        string where;
+
+        // Find the accepting edge
+        while (port_busy)
+            @(negedge reg_clk);
+        @(negedge reg_clk);
+        accept_ns = $realtime + 1.5 * RegPeriodNs;
+        ack_edge_ns = accept_ns + ack_delay_ns;
+        rises_before = ack_rise_count;
+
+        fork
+            reg_write_word(AddrCtrl, 32'h00000060);
+            begin
+                wait_until(ack_edge_ns + offset_ns);
+                pulse_resets(1'b1, 1'b1, reset_ns);
+            end
+        join
+        where = $sformatf("both resets at %0.3f ns, %0.3f ns from the reg_ack edge", channel_fall_time,
+                          channel_fall_time - ack_edge_ns);
+
+        // Allow the write one reg_ack in the edges before the port reset acts
+        acked = (ack_rise_count == rises_before + 1);
+        if (ack_rise_count > rises_before + 1)
+            fail($sformatf("%0d reg_ack rises for one CTRL write, %s", ack_rise_count - rises_before, where));
+        else if (ack_rise_count == rises_before + 1 && ack_rise_edge - port_reset_edge > 3)
+            fail($sformatf("reg_ack at %0.3f ns with reg_req low, %s", ack_rise_time, where));
+
+        // Ask in the first cycle after both resets
+        rises_before = ack_rise_count;
+        reg_check(AddrId, case_id, '1, $sformatf("ID read at once after %s", where));
+        reg_check(AddrCtrl, CtrlReset, '1, $sformatf("CTRL after %s", where));
+        repeat (8)
+            @(negedge reg_clk);
+        if (ack_rise_count != rises_before + 2)
+            fail($sformatf("%0d reg_ack rises for two reads after %s", ack_rise_count - rises_before, where));
+    endtask
+
     task automatic run_reset_handshake();
         int    failing_trials;
         int    failures_before;
         int    trials;
+        int    acked_trials;
+        bit    acked;
+        real   ack_delay_ns;
+        real   phase_ns;
         string setting;
 
         load_case("smoke");
@@ -2691,6 +2760,40 @@ module lakebed_det_tb;
             end
             $display("%s: %0d trials of overlapping resets, %s", test_name, trials, setting);
         end
+
+        // Time an undisturbed CTRL write
+        measure_write_ack(ack_delay_ns);
+        if (ack_delay_ns < 0.0)
+            fail("undisturbed CTRL write was not acknowledged");
+        else
+            $display("%s: reg_ack of a CTRL write rises %0.3f ns after its accepting edge", test_name,
+                     ack_delay_ns);
+
+        // Sweep both resets across the reg_ack edge of a CTRL write
+        failing_trials = 0;
+        trials = 0;
+        acked_trials = 0;
+        for (int pass = 0; pass < BothPasses && ack_delay_ns >= 0.0 && failing_trials < SweepFailTrials; pass++) begin
+            phase_ns = (pass == 0) ? 0.0 : pass * FallStepNs / BothPasses + random_range(0, 59) / 1000.0;
+            $display("%s: both resets from %0.1f to %0.1f ns around the reg_ack edge of a CTRL write, phase %0.3f ns",
+                     test_name, BothFirstNs, BothLastNs, phase_ns);
+            for (int step = 0; BothFirstNs + step * FallStepNs <= BothLastNs + 0.001; step++) begin
+                failures_before = failures;
+                write_across_both_resets(ack_delay_ns, BothFirstNs + step * FallStepNs + phase_ns, acked);
+                trials++;
+                if (acked)
+                    acked_trials++;
+                if (failures != failures_before)
+                    failing_trials++;
+                if (failing_trials == SweepFailTrials) begin
+                    $display("%s: stopped the sweep of both resets after %0d failing trials", test_name,
+                             failing_trials);
+                    break;
+                end
+            end
+        end
+        $display("%s: %0d trials of both resets across a CTRL write, %0d acknowledged", test_name, trials,
+                 acked_trials);
         finish_status_check("STATUS at the end");
     endtask
 
