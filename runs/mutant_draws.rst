@@ -544,14 +544,28 @@ of the same RTL, again caught 30 of 30 and 20 of 20.
        proves
 
 Two survivors are new. Draw 6 mutant 109 is the ``FLUSH_IDLE`` case match
-that ``make formal`` proves equivalent as ``draw1_mutant108``. Draw 1
-mutant 109 drops ``~consume`` from the next state of ``ack_ready_q``, the
-flag that delays each acknowledge by one ``reg_clk`` cycle. The flag is then
-also set in the cycle after an acknowledge is delivered, dropped or repeated,
-but ``deliver`` needs an acknowledge that has arrived and not been consumed,
-and none can arrive in that cycle: after a delivery ``reg_ack`` blocks the
-next acceptance for a cycle, and any new toggle needs at least two
-``reg_clk`` edges to cross back. So the mutant changes nothing at the ports
-under any input that the interface allows. This is argued, not proved: the
-formal harnesses cover ``det_input`` and ``det_traceback`` only, and a proof
-for ``det_reg_port`` would need a model of the channel side's toggle.
+that ``make formal`` proves equivalent as ``draw1_mutant108``.
+
+Draw 1 mutant 109 drops ``~consume`` from the next state of
+``ack_ready_q``, the flag that delays each acknowledge by one ``reg_clk``
+cycle. The flag is then also set in the edge that delivers, drops or repeats
+an acknowledge. After a delivery or a drop that changes nothing, because the
+next acknowledge can only follow a new request, and the edge that accepts it
+clears the flag again. After a repeat, whose edge is the last one of the
+channel reset at the port, the port's clock gate can close with the flag
+set, and the repeat's acknowledge is then delivered one cycle early, without
+the extra cycle that would hold it back from a second channel reset.
+
+Commit ``72fa778`` added a sweep of both resets falling together across a
+write's acknowledge, written for a case that the first analysis of this
+mutant named, and a check of a doubled ``reg_ack`` in the first edges of a
+port reset. Both pass on the design and on the mutant: the cleared toggle
+reaches the port together with the clear flag, which masks the delivery. No
+document bounds how soon an acknowledge may come, and the interface's row
+for a late fall of ``rst_n`` counts from the edge at which ``reg_ack``
+rises, so a second reset against the earlier acknowledge gives an outcome
+that the row allows for that edge. The ports therefore show nothing that the
+interface forbids, and the mutant stays a survivor. Only the specification's
+statement that read data is stable for three ``reg_clk`` cycles before it is
+captured fails under it, and that is not visible at the ports. No proof
+covers ``det_reg_port``.
