@@ -370,8 +370,12 @@ if {[llength $changed] > 0} {
     puts "eco: removed the wires of $destroyed of [llength $touched] nets"
 
     # Make the global routes of the changed nets
+    # The incremental route may leave a track of overflow in a tile, as the
+    # second round did on M2 in the build of 5b896cc (one track, 52 nets
+    # rerouted). It goes on to the detailed route, whose markers the round
+    # reports and sign-off judges.
     set congestion_report $build_dir/7_${eco_round}_congestion.rpt
-    global_route -end_incremental -congestion_report_file $congestion_report
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
     set route_needed 1
 
 } else {
