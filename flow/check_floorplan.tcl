@@ -36,19 +36,27 @@ set core_top [$core yMax]
 set tolerance 1
 
 # Outline
-set ratio [expr {double([$core dx]) / [$core dy]}]
-result outline [expr {abs($ratio - $aspect_ratio) < 0.03}] \
-    [format "core %.3f x %.3f um, %.3f:1" [um [$core dx]] [um [$core dy]] $ratio]
+# The core and die are the frozen outline of the specification, section
+# Floorplan.
+set core_ok [expr {abs([$core dx] - round($core_width * $dbu)) <= $tolerance
+                   && abs([$core dy] - round($core_height * $dbu)) <= $tolerance
+                   && abs([$core xMin] - [$die xMin] - round($die_margin_x * $dbu)) <= $tolerance
+                   && abs([$core yMin] - [$die yMin] - round($die_margin_y * $dbu)) <= $tolerance}]
+set die_ok [expr {abs([$die dx] - round(($core_width + 2 * $die_margin_x) * $dbu)) <= $tolerance
+                  && abs([$die dy] - round(($core_height + 2 * $die_margin_y) * $dbu)) <= $tolerance}]
+result outline [expr {$core_ok && $die_ok}] \
+    [format "core %.3f x %.3f um (%.3f:1), die %.3f x %.3f um, frozen core %.3f x %.3f um" \
+        [um [$core dx]] [um [$core dy]] [expr {double([$core dx]) / [$core dy]}] \
+        [um [$die dx]] [um [$die dy]] $core_width $core_height]
 
-# Utilization at floorplan
-# The floorplan stage stores its figure in the database.
+# Report the utilization at floorplan
+# The floorplan stage stores its figure in the database. The frozen core
+# makes it follow the synthesized area, so it is reported and not judged.
 set recorded [odb::dbDoubleProperty_find $block floorplan_utilization]
 if {$recorded eq "NULL"} {
     result utilization 0 "no floorplan figure in the database"
 } else {
-    set utilization [$recorded getValue]
-    result utilization [expr {abs($utilization - 100 * $target_utilization) <= 1.5}] \
-        [format "%.1f%% at floorplan, target %.1f%%" $utilization [expr {100 * $target_utilization}]]
+    puts [format "check_floorplan: utilization %.1f%% at floorplan in the frozen core" [$recorded getValue]]
 }
 
 # Macros

@@ -33,10 +33,7 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: %d cells, %.1f um2 cell area, %.1f um2 macro area" \
     $cell_count $cell_area $macro_area]
 
-# Size the core
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {$core_height_step * round(sqrt($core_target / $aspect_ratio) / $core_height_step)}]
-set core_width [expr {$site_width * round($core_target / $core_height / $site_width)}]
+# Place the frozen core
 set die_width [expr {$core_width + 2 * $die_margin_x}]
 set die_height [expr {$core_height + 2 * $die_margin_y}]
 

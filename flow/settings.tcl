@@ -31,8 +31,10 @@ set rc_script $platform_dir/setRC.tcl
 set sdc_files [list constraints/func.sdc]
 
 # Floorplan
-set target_utilization 0.53
-set aspect_ratio 1.5
+# The core was sized at RTL freeze from the first synthesis, at 53% of cell
+# and macro area and 1.5:1, and it stays fixed whatever later synthesis gives.
+set core_width 174.690
+set core_height 114.480
 set site_name asap7sc7p5t
 set site_width 0.054
 # The core's bottom and height step by 2.16 um (8 rows, 45 M4 tracks), so
