@@ -81,6 +81,18 @@ if {$eco_round == 1} {
         return [expr {[string match SDF* $master_name] || [string match DFF* $master_name] \
             || [string match fakeram* $master_name]}]
     }
+    # The tree builder's dummy loads are inverters whose outputs drive no net
+    proc is_dummy_load {inst} {
+        if {![single_stage $inst]} {
+            return 0
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                return 0
+            }
+        }
+        return 1
+    }
     foreach entry $clock_over {
         lassign $entry inst slew
         set clock_iterm [$inst findITerm CLK]
@@ -91,8 +103,9 @@ if {$eco_round == 1} {
         }
         set buffers {}
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && ![is_register_clock $iterm] && [single_stage [$iterm getInst]]} {
-                lappend buffers [$iterm getInst]
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && ![is_register_clock $iterm] && [single_stage $load] && ![is_dummy_load $load]} {
+                lappend buffers $load
             }
         }
         if {[llength $buffers] > 0} {
@@ -124,7 +137,7 @@ if {$eco_round == 1} {
             continue
         }
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && ![is_register_clock $iterm]} {
+            if {[$iterm isInputSignal] && ![is_register_clock $iterm] && ![is_dummy_load [$iterm getInst]]} {
                 utl::error FLW 92 "clock net [$net getName] over the trigger drives [[$iterm getInst] getName], which is not a register"
             }
         }
@@ -133,7 +146,7 @@ if {$eco_round == 1} {
         set sum_y 0
         set loads 0
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
+            if {[$iterm isInputSignal] && ![is_dummy_load [$iterm getInst]]} {
                 lassign [[$iterm getInst] getLocation] x y
                 incr sum_x $x
                 incr sum_y $y
