@@ -216,7 +216,10 @@ if {$eco_round == 1} {
     set slew_target 300
     set_max_transition $slew_target [current_design]
     set strongest {}
-    for {set round 1} {$round <= 3} {incr round} {
+    # The steps repeat until no driver changes, since a driver that reaches the
+    # strongest of its family only in the last step must still be found there
+    # to have its net split below.
+    for {set round 1} {$round <= 8} {incr round} {
         utl::redirectStringBegin
         report_check_types -max_slew -violators
         set log [utl::redirectStringEnd]
