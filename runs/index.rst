@@ -446,3 +446,41 @@ OpenROAD, with the utilization of the core in parentheses.
      - none reported
      - 0
      - 11,211 (56%)
+   * - First build of the RTL of ``5b896cc``, ``make eco views``
+     - Build of the mended handshake, section First build
+     - stopped in the second ECO round (GRT-0116), die over the frozen
+       outline
+     - +8.7 after the first round, extracted
+     - 0.0
+     - +0.7
+     - one track on M2 in the second round's incremental route
+     - 0
+     - not recorded
+   * - ``make signoff`` on a checkout of ``f8f0580``, frozen core
+     - Build of the mended handshake, section Build of 8269cab
+     - stopped in the first ECO round (ODB-0440)
+     - -34.8 at ``6_final``
+     - -335.2
+     - +3.9
+     - none reported
+     - not run
+     - not recorded
+   * - ``make eco views`` on a checkout of ``16179f7``
+     - Build of the mended handshake, section Build of 8269cab
+     - stopped in the second ECO round's route, 38 slew misses
+     - +2.7 after the first round, extracted
+     - 0.0
+     - +3.5
+     - none reported
+     - 0 after the first round
+     - not recorded
+   * - ``make eco views`` on a checkout of ``8269cab``, then sign-off and
+       the scripts side by side
+     - Build of the mended handshake, section Build of 8269cab
+     - sign-off, SIGNOFF FAIL, electrical (one pin at 327.1 ps)
+     - +9.2
+     - 0.0
+     - +11.3
+     - none reported
+     - 0
+     - 8,751.0 (58.2%)

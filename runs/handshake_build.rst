@@ -1,0 +1,251 @@
+Build of the mended handshake
+=============================
+
+These builds take the block again from the RTL with the mended register
+handshake of ``5b896cc`` (the run record Register handshake across resets).
+The RTL change is small, but it reaches synthesis, so every stage after it
+changes and nothing of the release 1.1 layout can be kept. The flow and its
+settings are those of release 1.1, with four changes that the builds below
+called for. The last build ran through sign-off and failed one check, so
+no release was made from it.
+
+First build
+-----------
+
+``make eco views THREADS=8`` ran from 16:18 UTC on 26 December in a clone of
+``d327d6c`` with the RTL and the crossing list of ``5b896cc``
+copied in, in an empty build folder. Synthesis gave 68,724 cells of
+8,107.9 um2, against 65,955 cells of 7,790.0 um2 at RTL freeze. In the RTL the
+mend adds six flops to the port and swaps one flop of the channel side for
+another. Where the rest of the difference arises in the mapping of the flat
+netlist was not traced. The stages gave:
+
+.. code-block:: none
+
+   floorplan: core 176.580 x 116.640 um (1.514:1), die 183.060 x 120.960 um, utilization 53.0%
+   cts: clk at ss, insertion delay 348.4 ps (mean), 306.0 to 386.1 ps, skew 80.1 ps, port registers within 24.8 ps of the mean
+   global_route: after repair, setup WNS -0.5 ps, TNS -0.5 ps at SS, hold WNS 10.0 ps at FF
+   final: setup WNS -10.6 ps, TNS -25.2 ps at SS, hold WNS 4.1 ps at FF
+   eco: round 1, after the edits, before legalization, setup WNS 10.3 ps, TNS 0.0 ps at SS, hold WNS 1.5 ps at FF, 0 slew misses
+   eco: 200 new or resized cells
+   eco: 0 DRC violations left by the router
+   final: setup WNS 8.7 ps, TNS 0.0 ps at SS, hold WNS 0.7 ps at FF
+   eco: round 2, after the repairs, before legalization, setup WNS 1.5 ps, TNS 0.0 ps at SS, hold WNS 10.8 ps at FF, 0 slew misses
+   eco: 64 new or resized cells
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Two faults ended it.
+
+- The second ECO round stopped in its incremental global route. A copy of
+  the round that ran the same route with ``-allow_congestion -verbose``
+  found one track of overflow on M2 in one tile, with 52 nets rerouted and
+  0.04% of the resources used. Commit ``377c99a`` passes such overflow on
+  to the detailed route, whose markers the round reports and sign-off
+  judges.
+- The floorplan had sized the core from the synthesized area at 53%, and the
+  larger synthesis stepped the die to 22,142.9 um2, over the frozen outline
+  of the specification (181.170 x 118.800 um, 21,523.0 um2), which is a
+  locked goal of sign-off. Under release 1.1 the same sizing had returned
+  the frozen outline because synthesis had not changed. Commit ``f8f0580``
+  places the frozen core outright, and ``check_floorplan`` now fails any
+  other core or die and only reports the utilization at floorplan.
+
+``make signoff`` had been started on a checkout of ``377c99a`` in the same
+folder at 19:04 and was stopped at 19:05, in its first ECO round, when the
+die was seen.
+
+Build of 8269cab
+----------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 6"`` started on a
+checkout of ``f8f0580`` in the same build folder at 19:05 UTC. Synthesis
+was unchanged, so the content stamps reran the flow from the floorplan. The
+stages up to the routed block gave:
+
+.. code-block:: none
+
+   floorplan: core 174.690 x 114.480 um (1.526:1), die 181.170 x 118.800 um, utilization 54.6%
+   worst slack max 3.3
+   worst slack max -7.6
+   place: SLVT 15446 of 73984 standard cells (20.9%)
+      cts: clk at ss, insertion delay 351.2 ps (mean), 330.2 to 380.3 ps, skew 50.1 ps, port registers within 28.7 ps of the mean
+   cts: clk at ff, insertion delay 212.8 ps (mean), 198.3 to 235.2 ps, skew 36.9 ps, port registers within 18.1 ps of the mean
+   cts: reg_clk at ss, insertion delay 156.9 ps (mean), 145.1 to 162.2 ps, skew 17.1 ps, port registers within 7.0 ps of the mean
+   cts: reg_clk at ff, insertion delay 93.0 ps (mean), 86.3 to 96.4 ps, skew 10.1 ps, port registers within 4.3 ps of the mean
+   global_route: after repair, setup WNS 0.1 ps, TNS 0.0 ps at SS, hold WNS 10.1 ps at FF
+   final: setup WNS -34.8 ps, TNS -335.2 ps at SS, hold WNS 3.9 ps at FF
+
+The two ``worst slack`` lines are the placement's and the stitched scan
+chains', with ideal clocks. The detailed route took from 19:45 to 20:41. The first ECO round then
+stopped at once:
+
+.. code-block:: none
+
+   [ERROR ODB-0440] Attempt to connect iterm u_input.flush_start$_SDFF_PN0_/CLK to a null net
+   Error: eco.tcl, 301 ODB-0440
+
+The register's clock pin was over the round's 60 ps trigger, and its leaf
+net also fed ``clkload97``, an ``INVx5`` dummy load that the tree builder
+had added and whose output drives no net. The round took the inverter for a
+buffer on an upper net and moved the register to its output. Commit
+``16179f7`` makes the round skip dummy loads, and ``make eco views
+THREADS=8`` on a checkout of it in the same folder started the two ECO
+rounds at 20:44. The first round routed clean at its first attempt, and its
+extraction gave ``final: setup WNS 2.7 ps, TNS 0.0 ps at SS, hold WNS 3.5 ps
+at FF``, but both rounds reported 38 slew misses. A timing session on the
+first round's database and SPEF showed them all on two nets behind one
+driver, up to 370.8 ps at SS against the limit of 320 ps:
+
+.. code-block:: none
+
+   _111430_/A                            320.00  370.81  -50.81 (VIOLATED)
+   place15293/A                          320.00  366.63  -46.63 (VIOLATED)
+
+The round's upsizing had taken ``place15294`` from ``BUFx8`` to ``BUFx10``,
+``BUFx12`` and ``BUFx24`` in its three steps and stopped there, so it never
+saw that the strongest buffer could not carry the net, which is the case in
+which it splits a net. The run was stopped in the second round's route.
+Commit ``8269cab`` repeats the steps until none changes a driver, and
+``make eco views THREADS=8`` on a checkout of it reran the ECO and the views
+from 21:23:
+
+.. code-block:: none
+
+   eco: round 1, before, setup WNS -34.8 ps, TNS -335.2 ps at SS, hold WNS 3.9 ps at FF, 157 slew misses
+   eco: 11 register clock pins over 60 ps at SS, 2 leaf buffers moved
+   eco: place15294 (BUFx24_ASAP7_75t_L) is the strongest of its family, for _111430_/A
+   eco: place13494 (BUFx24_ASAP7_75t_L) is the strongest of its family, for _108937_/C
+   eco: net15293 split, 47 of 94 loads behind eco_split_1 at (66.3, 42.8)
+   eco: net13493 split, 22 of 44 loads behind eco_split_2 at (65.6, 45.9)
+   eco: round 1, after the edits, before legalization, setup WNS 10.9 ps, TNS 0.0 ps at SS, hold WNS 3.9 ps at FF, 0 slew misses
+   eco: 222 new or resized cells
+   eco: 0 DRC violations left by the router
+   final: setup WNS 0.3 ps, TNS 0.0 ps at SS, hold WNS 4.4 ps at FF
+   eco: round 2, before, setup WNS 0.3 ps, TNS 0.0 ps at SS, hold WNS 4.4 ps at FF, 1 slew misses
+   eco: round 2, after the repairs, before legalization, setup WNS 5.9 ps, TNS 0.0 ps at SS, hold WNS 12.1 ps at FF, 1 slew misses
+   eco: SLVT 15590 of 70543 standard cells (22.1%)
+   eco: 88 new or resized cells
+   eco: 0 DRC violations left by the router
+   final: setup WNS 9.2 ps, TNS 0.0 ps at SS, hold WNS 11.3 ps at FF
+
+Both rounds routed clean at their first attempt. The round 1 route took 33
+minutes and the round 2 route 24, and the views were written by 22:38. One
+slew miss was left after the first round's extraction, and the second round
+repairs only setup and hold, so it stayed.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/lakebed_det.toml --record -j 6`` ran on the build
+from the checkout of ``8269cab`` from 22:32, as soon as the GDS was written,
+and ``make -k scripts scripts-negative THREADS=8`` from 22:39, when the views
+were done:
+
+.. code-block:: none
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 52 s
+   PASS  placement    4 of 4 items passed, 53 s
+   PASS  structure    6 of 6 items passed, 60 s
+   PASS  design       14 of 14 items passed, 67 s
+   PASS  grid         7 of 7 items passed, 74 s
+   PASS  equiv        6 of 6 items passed, 120 s
+   PASS  crossings    7 of 7 items passed, 224 s
+   PASS  parasitics   3 of 3 items passed, 244 s
+   FAIL  electrical   7 of 13 items passed, 244 s
+   PASS  slack        36 of 36 items passed, 247 s
+   PASS  corners      11 of 11 items passed, 250 s
+   PASS  lvs          7 of 7 items passed, 271 s
+   PASS  constrained  19 of 19 items passed, 760 s
+   PASS  clocks       16 of 16 items passed, 760 s
+   PASS  macros       11 of 11 items passed, 760 s
+   PASS  exceptions   3 of 3 items passed, 760 s
+   PASS  sdc          23 of 23 items passed, 761 s
+   PASS  power        4 of 4 items passed, 828 s
+   PASS  routing      5 of 5 items passed, 893 s
+   PASS  bench        15 of 15 items passed, 920 s
+   PASS  coverage     3 of 3 items passed, 941 s
+   PASS  ir           2 of 2 items passed, 1152 s
+   PASS  rtl          6 of 6 items passed, 1158 s
+   PASS  gatesim      22 of 22 items passed, 1162 s
+   PASS  drc          3 of 3 items passed, 1190 s
+   PASS  mutants      2 of 2 items passed, 1221 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL lakebed_det (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL lakebed_det (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Items read from ``report.json``:
+
+.. code-block:: none
+
+   slack setup/func/SS      0.009225 ns (at least 0), u_seed.load_done$_SDFF_PN0_/QN to u_coef.part_sum[103]$_DFF_P_/D
+   slack hold/func/FF       0.009459 ns (at least 0), smp_data0[4] to u_input.y0[4]$_DFF_P_/D
+   slack hold/func/TT       0.017675 ns (at least 0), smp_data1[0] to u_input.y1[0]$_DFF_P_/D
+   clocks port_skew/func/SS/clk 0.026797 ns (at most 0.05333), u_traceback.dec_bits[0]$_SDFFE_PN0P_/CLK at 0.3668, mean 0.34; 0 of 328 port registers over
+   clocks slew/func/TT      44.285 ps (at most 60), u_acs.g_group[3].metric_3[3]$_SDFF_PP0_/CLK; 0 of 4883 pins over
+   ir drop/VDD              1.167 % (at most 3), 8.17 mV at u_traceback.u_bank0.u_ram (173.75, 95.808)
+   ir drop/VSS              1.3336 % (at most 3), 9.33 mV at u_traceback.u_bank2.u_ram (173.75, 22.944)
+   mutants all              100 % (at least 85), 30 of 30 caught (1 others proved equivalent, 1 set aside)
+   mutants control          100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+   goals die_area_um2       21523 (at most 21523)
+
+Coverage was 99.62% of lines and 99.27% of branches, with 70,543 placed
+cells of 8,751.0 um2 and 56.21 mW at TT in the power check (an estimate,
+since the SRAM views are typical only). ``--record`` wrote these figures to
+the checkout's ``runs/signoff.csv``, which is not committed, because the
+build is not signed off.
+
+The electrical check fails on one pin, the scan enable of a stage-two bus
+flop:
+
+.. code-block:: none
+
+   fail slew/func/SS: 1 pins over; worst u_passthru.rdb_out[126]$_DFF_P_/SE 0.3271 ns (at most 0.32)
+   fail slew/func/TT: 1 pins over; worst u_passthru.rdb_out[126]$_DFF_P_/SE 0.3286 ns (at most 0.32)
+   fail slew/func/FF: 1 pins over; worst u_passthru.rdb_out[126]$_DFF_P_/SE 0.3393 ns (at most 0.32)
+
+The same pin fails in shift mode. The first round had sized its driver,
+``place15510``, from ``BUFx8`` to ``BUFx24``, which met the round's 300 ps
+target on the wires of ``6_final``. After the route the net was slower, and
+the second round, which repairs only setup and hold, left it. The mend is a slew
+repair on the extracted wires in the second round as well, with the same
+upsizing and splitting as the first. It was not written in this run, so the
+build is not signed off and release 1.1 stays the last release.
+
+The project's scripts had given these lines by the time this record was
+written, and the others were still running:
+
+.. code-block:: none
+
+   power_sources: PASS, the committed sources lie on the straps of build/flow/7_eco.def
+   vt_share: PASS, SLVT 22.1% of 70543 cells (limit 28.0%), utilization 58.2%
+
+Layout
+~~~~~~
+
+``make layout_digest`` on the build gave:
+
+.. code-block:: none
+
+   def fc84b2cd45220829db217e4bb076f0ff87254ebd019fff72232d17b9d83c3f48
+   gds 87f254acdc1750020bf2236d927bc16ff5ffd93fbd512041911049bdc6d0622e
+
+The digest and the layout picture are not committed as a release's,
+because the build is not signed off.
+
+Not run
+-------
+
+- The slew repair of the second round, and a build and sign-off with it.
+- ``make signoff`` from an empty build folder: the stages of this build
+  came from four runs in one folder, each rerunning what its inputs' content
+  asked for.
+- The seeded DRC draws, the cell breakdown, ``--release`` and
+  ``layout_compare`` on this build.
+
