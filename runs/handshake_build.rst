@@ -218,13 +218,24 @@ repair on the extracted wires in the second round as well, with the same
 upsizing and splitting as the first. It was not written in this run, so the
 build is not signed off and release 1.1 stays the last release.
 
-The project's scripts had given these lines by the time this record was
-written, and the others were still running:
+The project's scripts had given these lines by 23:21 UTC, when this record
+was written, and the others were still running:
 
 .. code-block:: none
 
    power_sources: PASS, the committed sources lie on the straps of build/flow/7_eco.def
    vt_share: PASS, SLVT 22.1% of 70543 cells (limit 28.0%), utilization 58.2%
+   power_ratio: PASS, idle 5.3% (limit 12.0%), half load 55.1% (limit 60.0%) of 31.014 mW at full load, TT, extracted parasitics
+   clock_slew: PASS, every clock-tree pin within the limit in modes func shift at corners SS TT FF, worst clock-tree slew 51.3 ps in func at SS at clkbuf_leaf_48_u_coef.coef_clk/A
+   scan_shift: PASS, 8 chains, 4883 flops, every pattern bit arrived after its chain length
+   bus_slew: PASS, 144 loads on the 144 crossing nets after extraction, worst 185.5 ps at SS at u_passthru.rdb_out[57]$_DFF_P_/D
+   clock_figures: corner=SS clock=clk mean_ps=340.0 earliest_ps=323.4 latest_ps=366.8 skew_ps=43.4 port_spread_ps=26.8 registers=4793 port_registers=317 buffers=560 buffer_area_um2=110.34 inverters=124 unloaded_inverters=124 inverter_area_um2=12.47 gates=16 gate_area_um2=4.90 other_cells=0
+   clock_figures: corner=SS clock=reg_clk mean_ps=154.5 earliest_ps=143.1 latest_ps=159.9 skew_ps=16.8 port_spread_ps=7.1 registers=90 port_registers=78 buffers=26 buffer_area_um2=5.89 inverters=4 unloaded_inverters=4 inverter_area_um2=0.32 gates=3 gate_area_um2=0.92 other_cells=0
+
+The clock tree of this build has a mean insertion delay of 340.0 ps for
+``clk`` at SS (target 350 ps) and 154.5 ps for ``reg_clk`` (target 180 ps),
+and a skew of 43.4 ps over the register clock pins, against 50.2 ps at
+release 1.1. Its 128 unloaded inverters are the tree builder's dummy loads.
 
 Layout
 ~~~~~~
