@@ -4,8 +4,8 @@
 # 6_final.odb with its SPEF: clock pins over the slew limit, slow nets, the
 # bus drivers and setup repair by sizing. Its result is extracted again in a
 # session of its own, since extraction drops the router's patches, and the
-# second round repairs setup and hold on the extracted database, where the
-# changed clock and data nets have their real wires. Each round ends before
+# second round repairs slew, setup and hold on the extracted database, where
+# the changed clock and data nets have their real wires. Each round ends before
 # the detailed route, which flow/eco_route.sh runs in sessions of its own.
 
 source flow/settings.tcl
@@ -33,6 +33,126 @@ proc report_eco {label} {
     puts [format "eco: %s, setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps at FF, %d slew misses" $label \
         [corner_slack ss max] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]] \
         [corner_slack ff min] $slew_misses]
+}
+
+# Upsize the drivers of slow nets
+# A few OR3x1 cells drive nets of 70 um through placement buffers and miss
+# the 320 ps slew limit after extraction. Each driver of a pin over 300 ps
+# at SS or FF takes the next drive strength of its family and Vt, so the limit
+# holds with some margin after the changed nets are extracted again.
+proc stronger_master {master_name} {
+    if {![regexp {^(.+)x([0-9p]+)_ASAP7_75t_(R|L|SL)$} $master_name -> family drive vt]} {
+        return ""
+    }
+    set drive [string map {p .} $drive]
+    set best ""
+    set best_drive 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {![regexp "^${family}x(\[0-9p\]+)_ASAP7_75t_${vt}\$" $name -> other]} {
+                continue
+            }
+            if {[string match *xp* $name] || [string match *x1p* $name]} {
+                continue
+            }
+            set other [string map {p .} $other]
+            if {$other > $drive && ($best eq "" || $other < $best_drive)} {
+                set best $name
+                set best_drive $other
+            }
+        }
+    }
+    return $best
+}
+
+# The repair runs in both rounds: the first judges the routed wires of
+# 6_final, and the second the extracted wires of the first round's changes,
+# since a driver sized up on the old wires can still miss the limit once its
+# net is routed again. Nets split in a round get buffers named after
+# split_prefix, so that the two rounds' buffers keep distinct names.
+proc repair_slew {split_prefix} {
+    global block
+    set slew_target 300
+    set_max_transition $slew_target [current_design]
+    set strongest {}
+    # The steps repeat until no driver changes, since a driver that reaches the
+    # strongest of its family only in the last step must still be found there
+    # to have its net split below.
+    for {set round 1} {$round <= 8} {incr round} {
+        utl::redirectStringBegin
+        report_check_types -max_slew -violators
+        set log [utl::redirectStringEnd]
+        set upsized {}
+        foreach line [split $log "\n"] {
+            if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+                continue
+            }
+            set net [get_nets -of_objects [get_pins $pin_name]]
+            set driver [driver_of [$block findNet [get_full_name $net]]]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            set inst [$driver getInst]
+            if {[lsearch -exact $upsized $inst] >= 0 || [dict exists $strongest [get_full_name $net]]} {
+                continue
+            }
+            set stronger [stronger_master [[$inst getMaster] getName]]
+            if {$stronger eq ""} {
+                puts "eco: [$inst getName] ([[$inst getMaster] getName]) is the strongest of its family, for $pin_name"
+                dict set strongest [get_full_name $net] $inst
+                continue
+            }
+            puts "eco: [$inst getName] [[$inst getMaster] getName] to $stronger for $pin_name"
+            replace_cell [$inst getName] $stronger
+            lappend upsized $inst
+        }
+        if {[llength $upsized] == 0} {
+            break
+        }
+    }
+
+    # Split the nets that the strongest driver cannot carry
+    # Such a net is long, such as a scan-enable branch across the bus, so its
+    # loads beyond the median distance from the driver get a buffer of their own,
+    # placed at their centre.
+    set split_buffer BUFx12f_ASAP7_75t_R
+    set split 0
+    dict for {net_name driver_inst} $strongest {
+        lassign [$driver_inst getLocation] driver_x driver_y
+        set loads {}
+        foreach pin [get_pins -of_objects [get_nets $net_name]] {
+            if {[get_property $pin direction] ne "input"} {
+                continue
+            }
+            lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+            lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
+        }
+        set loads [lsort -real -index 0 $loads]
+        set far [lrange $loads [expr {[llength $loads] / 2}] end]
+        if {[llength $far] == 0} {
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        set far_pins {}
+        foreach load $far {
+            lassign $load distance x y pin
+            incr sum_x $x
+            incr sum_y $y
+            lappend far_pins $pin
+        }
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        set location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]]
+        incr split
+        insert_buffer -buffer_cell $split_buffer -load_pins $far_pins -location $location \
+            -buffer_name ${split_prefix}_$split -net_name ${split_prefix}_net_$split
+        puts [format "eco: %s split, %d of %d loads behind %s at (%.1f, %.1f)" \
+            $net_name [llength $far] [llength $loads] ${split_prefix}_$split {*}$location]
+    }
+
+    # Restore the sign-off limit
+    set_max_transition 320 [current_design]
 }
 
 report_eco "round $eco_round, before"
@@ -182,117 +302,7 @@ if {$eco_round == 1} {
     }
     puts "eco: $bus_drivers pass-through drivers set to $bus_driver_cell"
 
-    # Upsize the drivers of slow nets
-    # A few OR3x1 cells drive nets of 70 um through placement buffers and miss
-    # the 320 ps slew limit after extraction. Each driver of a pin over 300 ps
-    # at SS or FF takes the next drive strength of its family and Vt, so the limit
-    # holds with some margin after the changed nets are extracted again.
-    proc stronger_master {master_name} {
-        if {![regexp {^(.+)x([0-9p]+)_ASAP7_75t_(R|L|SL)$} $master_name -> family drive vt]} {
-            return ""
-        }
-        set drive [string map {p .} $drive]
-        set best ""
-        set best_drive 0
-        foreach lib [[ord::get_db] getLibs] {
-            foreach master [$lib getMasters] {
-                set name [$master getName]
-                if {![regexp "^${family}x(\[0-9p\]+)_ASAP7_75t_${vt}\$" $name -> other]} {
-                    continue
-                }
-                if {[string match *xp* $name] || [string match *x1p* $name]} {
-                    continue
-                }
-                set other [string map {p .} $other]
-                if {$other > $drive && ($best eq "" || $other < $best_drive)} {
-                    set best $name
-                    set best_drive $other
-                }
-            }
-        }
-        return $best
-    }
-
-    set slew_target 300
-    set_max_transition $slew_target [current_design]
-    set strongest {}
-    # The steps repeat until no driver changes, since a driver that reaches the
-    # strongest of its family only in the last step must still be found there
-    # to have its net split below.
-    for {set round 1} {$round <= 8} {incr round} {
-        utl::redirectStringBegin
-        report_check_types -max_slew -violators
-        set log [utl::redirectStringEnd]
-        set upsized {}
-        foreach line [split $log "\n"] {
-            if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-                continue
-            }
-            set net [get_nets -of_objects [get_pins $pin_name]]
-            set driver [driver_of [$block findNet [get_full_name $net]]]
-            if {$driver eq "NULL"} {
-                continue
-            }
-            set inst [$driver getInst]
-            if {[lsearch -exact $upsized $inst] >= 0 || [dict exists $strongest [get_full_name $net]]} {
-                continue
-            }
-            set stronger [stronger_master [[$inst getMaster] getName]]
-            if {$stronger eq ""} {
-                puts "eco: [$inst getName] ([[$inst getMaster] getName]) is the strongest of its family, for $pin_name"
-                dict set strongest [get_full_name $net] $inst
-                continue
-            }
-            puts "eco: [$inst getName] [[$inst getMaster] getName] to $stronger for $pin_name"
-            replace_cell [$inst getName] $stronger
-            lappend upsized $inst
-        }
-        if {[llength $upsized] == 0} {
-            break
-        }
-    }
-
-    # Split the nets that the strongest driver cannot carry
-    # Such a net is long, such as a scan-enable branch across the bus, so its
-    # loads beyond the median distance from the driver get a buffer of their own,
-    # placed at their centre.
-    set split_buffer BUFx12f_ASAP7_75t_R
-    set split 0
-    dict for {net_name driver_inst} $strongest {
-        lassign [$driver_inst getLocation] driver_x driver_y
-        set loads {}
-        foreach pin [get_pins -of_objects [get_nets $net_name]] {
-            if {[get_property $pin direction] ne "input"} {
-                continue
-            }
-            lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-            lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
-        }
-        set loads [lsort -real -index 0 $loads]
-        set far [lrange $loads [expr {[llength $loads] / 2}] end]
-        if {[llength $far] == 0} {
-            continue
-        }
-        set sum_x 0
-        set sum_y 0
-        set far_pins {}
-        foreach load $far {
-            lassign $load distance x y pin
-            incr sum_x $x
-            incr sum_y $y
-            lappend far_pins $pin
-        }
-        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-        set location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]]
-        incr split
-        insert_buffer -buffer_cell $split_buffer -load_pins $far_pins -location $location \
-            -buffer_name eco_split_$split -net_name eco_split_net_$split
-        puts [format "eco: %s split, %d of %d loads behind eco_split_%d at (%.1f, %.1f)" \
-            $net_name [llength $far] [llength $loads] $split {*}$location]
-    }
-
-    # Restore the sign-off limit
-    set_max_transition 320 [current_design]
+    repair_slew eco_split
 
     # Repair setup by sizing
     # Buffering and cloning are left out, so no net outside the repaired cones
@@ -306,10 +316,15 @@ if {$eco_round == 1} {
 } else {
     # Repair what the first round left
     # The first round's edits were judged on the old wires of the nets they
-    # changed. Setup is repaired by sizing, as in the first round, and hold with
-    # a margin by delay buffers, on the extracted wires of the first round.
+    # changed. On the extracted wires of the first round, slew is repaired as
+    # in the first round, setup by sizing, and hold with a margin by delay
+    # buffers. In the build of 8269cab, whose second round repaired only setup
+    # and hold, a scan-enable net whose driver the first round had sized up to
+    # BUFx24 met the 300 ps target on its old wires and read 327.1 ps at SS
+    # once routed again.
     # The hold margin is 12 ps, because flat timing of a top that holds the
     # block can read hold inside it a few picoseconds worse than the block alone.
+    repair_slew eco2_split
     repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffering \
         -skip_buffer_removal -max_utilization $max_utilization_repair
     repair_timing -hold -hold_margin 12 -max_utilization $max_utilization_repair
