@@ -95,7 +95,7 @@ proc cell_kind {inst} {
     if {[regexp {^_[0-9]+_$} $name]} { return logic }
     if {[regexp {^(input|output)[0-9]+$} $name]} { return port_buffer }
     if {[regexp {^hold[0-9]+$} $name]} { return hold_buffer }
-    if {[regexp {^(place|wire|rebuffer|split|load_slew)[0-9]+$} $name] || [string match eco_split_* $name]} {
+    if {[regexp {^(place|wire|rebuffer|split|load_slew)[0-9]+$} $name] || [regexp {^eco[0-9]*_split_} $name]} {
         return repair_buffer
     }
     if {[regexp {^clone[0-9]+$} $name]} { return repair_clone }
