@@ -2,16 +2,18 @@ Lakebed-DET integration
 =======================
 
 ``lakebed_det`` is delivered as a hard macro of 181.17 x 118.80 um that
-contains its own power grid up to M7, six SRAMs and 67,450 standard cells. You
+contains its own power grid up to M7, six SRAMs and 70,547 standard cells. You
 place it, feed its M7 supply straps from your M8 straps, drive its two clocks
 and meet its port budgets. The ports and registers are described in the
 Lakebed-DET interface, and the behaviour in the Lakebed-DET specification.
 
-The views and figures below belong to release 1.1, the build that ``make
+The views and figures below belong to release 1.2, the build that ``make
 signoff`` made from an empty build folder on a clean checkout of commit
-``fb7c88c`` (the run record Release 1.1). Against release 1.0.1 its clock
-pins load one buffer each, its clock tree is new, and its bus pins sit
-9.98 um further west, so every view has changed.
+``5730c07`` (the run record Build of the mended handshake, section Release
+build). Against release 1.1 its register handshake is mended, which changed
+the RTL, so the block was built again from synthesis in the same outline and
+every view has changed. The pins, the power grid and the clock entry keep
+their places.
 
 Hand-off views
 --------------
@@ -201,15 +203,15 @@ slew of the specification's driver. The table gives them for the rising edge.
      - FF insertion delay (ps)
    * - ``clk``
      - 937.5 MHz
-     - 1.39 to 1.62
-     - 286 to 347
-     - 217 to 263
-     - 178 to 215
+     - 1.41 to 1.64
+     - 294 to 350
+     - 222 to 265
+     - 180 to 217
    * - ``reg_clk``
      - 200 MHz
-     - 1.31 to 1.54
+     - 1.32 to 1.55
      - 119 to 142
-     - 89 to 107
+     - 89 to 106
      - 73 to 87
 
 In shift mode both clocks run at 100 MHz.
@@ -298,8 +300,8 @@ which ``scripts/power_sources.py`` generates from the final DEF.
      - 5, up to y = 102.6
 
 With the workload's power at TT, 1.2 mW on each decision bank and 2 mW on
-each seed bank, the drop was 1.16% on ``VDD`` (8.15 mV) and 1.33% on ``VSS`` (9.33 mV), against a limit of 3%
-(the run record Release 1.1). The figures are
+each seed bank, the drop was 1.17% on ``VDD`` (8.17 mV) and 1.33% on ``VSS`` (9.33 mV), against a limit of 3%
+(the run record Build of the mended handshake, section Release build). The figures are
 estimates, because the SRAM power is the specification's figure and not a
 measured one. A sparser grid over the block needs a new drop analysis. Your
 own drop adds to the block's, so the 3% budget is shared between the two
@@ -311,9 +313,9 @@ Power
 The power ratios were measured at TT on the final netlist with extracted
 parasitics, from the testbench's full-load, half-load and idle runs. They
 count the standard cells and leave out the 288 pass-through flops, which
-take another 0.60 mW in each run.
+take another 0.59 to 0.60 mW in each run.
 
-.. list-table:: Standard-cell power at TT (the run record Release 1.1)
+.. list-table:: Standard-cell power at TT (the run record Build of the mended handshake, section Release build)
    :header-rows: 1
 
    * - Run
@@ -321,22 +323,22 @@ take another 0.60 mW in each run.
      - Against full load
      - Limit
    * - Full load, one symbol each cycle
-     - 29.698
+     - 31.014
      - 100%
      -
    * - Half load, valid every other cycle
-     - 16.336
-     - 55.0%
+     - 17.086
+     - 55.1%
      - 60%
    * - Idle, clock running
-     - 1.561
+     - 1.652
      - 5.3%
      - 12%
 
-Sign-off's power check of the same full-load window gave 54.90 mW for the
+Sign-off's power check of the same full-load window gave 56.21 mW for the
 whole block at TT (``runs/signoff.csv``). Sign-off's report of this check on
-the same build puts 24.75 mW of it in the SRAMs, 0.91 mW in leakage and
-4.52 mW in the clock network. The
+the same build puts 24.74 mW of it in the SRAMs, 0.94 mW in leakage and
+4.60 mW in the clock network. The
 total and the SRAM share are estimates, because the SRAM views are typical
 only.
 
@@ -348,8 +350,8 @@ with the drivers and loads of the limits, and compares the worst boundary
 slack of each port group and reset with the flat block on its extracted
 database, for setup and hold at SS, TT and FF (``scripts/top_timing.sh``,
 the run record Views timed in a top). With the specification's driver the
-models read every port group at most 4.4 ps better and at most 14.5 ps worse
-than the flat block, and the resets at most 5.0 ps better. The script fails
+models read every port group at most 4.9 ps better and at most 13.4 ps worse
+than the flat block, and the resets at most 5.5 ps better. The script fails
 on a reading more than 6 ps better or 40 ps worse. Time the block's ports
 flat with its netlist and SPEF before tape-out.
 
@@ -368,36 +370,36 @@ in the block.
      - Most worse
    * - ``INVx1_ASAP7_75t_R``
      - SS
-     - +7.4 (``rdb_out`` setup)
-     - -14.4 (``dec_*`` hold)
+     - +7.6 (``rst_n`` setup)
+     - -14.1 (``dec_*`` hold)
    * -
      - TT
-     - +4.3 (``reg_out`` setup)
-     - -7.2 (``dec_*`` hold)
+     - +4.4 (``rst_n`` setup)
+     - -7.1 (``dec_*`` hold)
    * -
      - FF
-     - +3.6 (``reg_out`` setup)
-     - -4.1 (``dec_*`` hold)
+     - +3.5 (``rdb_out`` setup)
+     - -3.9 (``dec_*`` hold)
    * - ``BUFx12_ASAP7_75t_R``
      - SS
      - +4.7 (``rst_n`` setup)
-     - -14.0 (``dec_*`` hold)
+     - -13.7 (``dec_*`` hold)
    * -
      - TT
      - +3.1 (``rst_n`` setup)
-     - -7.2 (``dec_*`` hold)
+     - -7.0 (``dec_*`` hold)
    * -
      - FF
-     - +2.7 (``reg_out`` setup)
-     - -4.1 (``dec_*`` hold)
+     - +2.5 (``reg_out`` setup)
+     - -3.9 (``dec_*`` hold)
 
 A reading better than flat is optimistic. With a driver as weak as ``INVx1``
-the models read the output setup and the input hold checks up to 7.4 ps
-better at SS, so give those ports that much margin or time them flat. The
-worse readings with any driver come from the derate margin, which each port
-takes at its worst path.
+the models read the setup of ``rst_n`` up to 7.6 ps and the output setup
+checks up to 7.4 ps better at SS, so give those ports that much margin or
+time them flat. The worse readings with any driver come from the derate
+margin, which each port takes at its worst path.
 
-The sign-off of this build gave +9.3 ps of setup slack at SS and +8.3 ps of
+The sign-off of this build gave +9.4 ps of setup slack at SS and +9.5 ps of
 hold slack at FF inside the block (``runs/signoff.csv``). Flat timing of an
 SoC that holds a block can read hold inside it a few picoseconds worse than
 the block alone, so the ECO repairs hold in the block with a 12 ps margin.
@@ -408,8 +410,8 @@ typical-only views, derated by 10%, and is an estimate at SS and FF.
 Scan
 ----
 
-The block has eight scan chains. Chain 0 holds the 86 ``reg_clk`` flops, and
-chains 1 to 7 hold the 4,793 ``clk`` flops, 684 or 685 each. Shift runs at
+The block has eight scan chains. Chain 0 holds the 90 ``reg_clk`` flops, and
+chains 1 to 7 hold the 4,793 ``clk`` flops, 684 to 686 each. Shift runs at
 up to 100 MHz with ``scan_en`` high, which also opens every clock gate. The
 scan flops (``SDFHx*``) have only an inverted output, so each flop inverts its
 bit, and a chain of odd length returns the pattern inverted. Take the chain
@@ -427,22 +429,22 @@ The block's own sign-off leaves the following to you.
   GDS's metal and vias to the cells' pins and extracted no device.
 - Antennas. The platform has no antenna rules, and no antenna check ran.
 - DRC markers of the rules that stock ASAP7 blocks break too. Sign-off counts
-  them without judging them, 16,241 in 14 rules in the default draw of
-  windows on the release 1.1 GDS and 16,145 to 17,741 in each of its 12 seeded draws
+  them without judging them, 16,602 in 15 rules in the default draw of
+  windows on the release 1.2 GDS and 15,917 to 17,788 in each of its 6 seeded draws
   (the run record Other draws of the DRC check), most of them in the via
   rules ``V4.M5.AUX.2``, ``V6.M7.AUX.2`` and ``V2.M3.AUX.2``.
-- DRC of 47 windows. Sign-off runs the DRC deck on 46 windows that it draws
+- DRC of 72 windows. Sign-off runs the DRC deck on 46 windows that it draws
   from a grid of 19 x 12 windows of 9.54 x 9.90 um over the die. On the GDS
-  of release 1.1 the default draw and 12 other draws (``--seed 1`` to
-  ``12``) reached 181 of the 228 windows and judged no marker there. The
-  deck never ran on the 47 windows below (20.6% of the die), so none of its
-  rules has been applied there. On the GDS of release 1.0.1, 31 draws had
-  reached 192 windows; that layout differs from this one in its clock tree,
-  its bus pins and the cells around them.
+  of release 1.2 the default draw and 6 other draws (``--seed 1`` to
+  ``6``) reached 156 of the 228 windows and judged no marker there. The
+  deck never ran on the 72 windows below (31.6% of the die), so none of its
+  rules has been applied there. On the GDS of release 1.1, 13 draws had
+  reached 181 windows, and on that of release 1.0.1, 31 draws 192; those
+  layouts differ from this one in their cells and wires.
 
 The table of windows was printed by ``scripts/drc_windows.py`` from the
-output folders of the 13 draws on the release 1.1 GDS and its final DEF (the
-run record Other draws of the DRC check, section Draws on the release 1.1
+output folders of the 7 draws on the release 1.2 GDS and its final DEF (the
+run record Other draws of the DRC check, section Draws on the release 1.2
 GDS). Coordinates are in um from the
 south-west corner of the die, and the share is the part of the window's area
 that lies over an SRAM.
@@ -450,36 +452,58 @@ that lies over an SRAM.
 ====== ==== ======== ======== ======== ======== ========================== ======
 Column Row  x0 (um)  y0 (um)  x1 (um)  y1 (um)  SRAM                       Share
 ====== ==== ======== ======== ======== ======== ========================== ======
+0      0        0.00     0.00     9.54     9.90 none                           0%
+1      0        9.54     0.00    19.07     9.90 none                           0%
 3      0       28.61     0.00    38.14     9.90 none                           0%
+6      0       57.21     0.00    66.75     9.90 none                           0%
+9      0       85.82     0.00    95.35     9.90 none                           0%
 13     0      123.96     0.00   133.49     9.90 none                           0%
-14     0      133.49     0.00   143.03     9.90 none                           0%
 16     0      152.56     0.00   162.10     9.90 u_traceback.u_bank3.u_ram     51%
 17     0      162.10     0.00   171.63     9.90 u_traceback.u_bank2.u_ram     17%
 18     0      171.63     0.00   181.17     9.90 u_traceback.u_bank2.u_ram     52%
-15     1      143.03     9.90   152.56    19.80 u_traceback.u_bank3.u_ram     23%
+4      1       38.14     9.90    47.68    19.80 none                           0%
 16     1      152.56     9.90   162.10    19.80 u_traceback.u_bank3.u_ram     65%
 17     1      162.10     9.90   171.63    19.80 u_traceback.u_bank2.u_ram     22%
 18     1      171.63     9.90   181.17    19.80 u_traceback.u_bank2.u_ram     66%
+6      2       57.21    19.80    66.75    29.70 none                           0%
+13     2      123.96    19.80   133.49    29.70 none                           0%
 16     2      152.56    19.80   162.10    29.70 u_traceback.u_bank3.u_ram     65%
+17     2      162.10    19.80   171.63    29.70 u_traceback.u_bank2.u_ram     22%
 18     2      171.63    19.80   181.17    29.70 u_traceback.u_bank2.u_ram     66%
+2      3       19.07    29.70    28.61    39.60 none                           0%
+14     3      133.49    29.70   143.03    39.60 none                           0%
 16     3      152.56    29.70   162.10    39.60 u_traceback.u_bank3.u_ram     65%
 17     3      162.10    29.70   171.63    39.60 u_traceback.u_bank2.u_ram     22%
 18     3      171.63    29.70   181.17    39.60 u_traceback.u_bank2.u_ram     66%
+4      4       38.14    39.60    47.68    49.50 none                           0%
+11     4      104.89    39.60   114.42    49.50 none                           0%
+13     4      123.96    39.60   133.49    49.50 none                           0%
+0      5        0.00    49.50     9.54    59.40 none                           0%
+14     5      133.49    49.50   143.03    59.40 none                           0%
+18     5      171.63    49.50   181.17    59.40 none                           0%
+9      6       85.82    59.40    95.35    69.30 none                           0%
+13     6      123.96    59.40   133.49    69.30 none                           0%
 18     6      171.63    59.40   181.17    69.30 none                           0%
 0      7        0.00    69.30     9.54    79.20 u_seed.u_bank0.u_ram          30%
+2      7       19.07    69.30    28.61    79.20 u_seed.u_bank0.u_ram           4%
 4      7       38.14    69.30    47.68    79.20 u_seed.u_bank1.u_ram          45%
+9      7       85.82    69.30    95.35    79.20 none                           0%
+17     7      162.10    69.30   171.63    79.20 u_traceback.u_bank0.u_ram     10%
 0      8        0.00    79.20     9.54    89.10 u_seed.u_bank0.u_ram          66%
 1      8        9.54    79.20    19.07    89.10 u_seed.u_bank0.u_ram         100%
 2      8       19.07    79.20    28.61    89.10 u_seed.u_bank0.u_ram           9%
 3      8       28.61    79.20    38.14    89.10 u_seed.u_bank1.u_ram          77%
 4      8       38.14    79.20    47.68    89.10 u_seed.u_bank1.u_ram          98%
+12     8      114.42    79.20   123.96    89.10 none                           0%
 16     8      152.56    79.20   162.10    89.10 u_traceback.u_bank1.u_ram     65%
 17     8      162.10    79.20   171.63    89.10 u_traceback.u_bank0.u_ram     22%
 18     8      171.63    79.20   181.17    89.10 u_traceback.u_bank0.u_ram     66%
 0      9        0.00    89.10     9.54    99.00 u_seed.u_bank0.u_ram          66%
 1      9        9.54    89.10    19.07    99.00 u_seed.u_bank0.u_ram         100%
 2      9       19.07    89.10    28.61    99.00 u_seed.u_bank0.u_ram           9%
+3      9       28.61    89.10    38.14    99.00 u_seed.u_bank1.u_ram          77%
 4      9       38.14    89.10    47.68    99.00 u_seed.u_bank1.u_ram          98%
+7      9       66.75    89.10    76.28    99.00 none                           0%
 16     9      152.56    89.10   162.10    99.00 u_traceback.u_bank1.u_ram     65%
 17     9      162.10    89.10   171.63    99.00 u_traceback.u_bank0.u_ram     22%
 0      10       0.00    99.00     9.54   108.90 u_seed.u_bank0.u_ram          66%
@@ -493,15 +517,17 @@ Column Row  x0 (um)  y0 (um)  x1 (um)  y1 (um)  SRAM                       Share
 0      11       0.00   108.90     9.54   118.80 u_seed.u_bank0.u_ram          52%
 1      11       9.54   108.90    19.07   118.80 u_seed.u_bank0.u_ram          78%
 4      11      38.14   108.90    47.68   118.80 u_seed.u_bank1.u_ram          77%
+6      11      57.21   108.90    66.75   118.80 none                           0%
+8      11      76.28   108.90    85.82   118.80 none                           0%
 12     11     114.42   108.90   123.96   118.80 none                           0%
+15     11     143.03   108.90   152.56   118.80 u_traceback.u_bank1.u_ram     18%
 16     11     152.56   108.90   162.10   118.80 u_traceback.u_bank1.u_ram     51%
 17     11     162.10   108.90   171.63   118.80 u_traceback.u_bank0.u_ram     17%
 18     11     171.63   108.90   181.17   118.80 u_traceback.u_bank0.u_ram     52%
 ====== ==== ======== ======== ======== ======== ========================== ======
 
-Of the 47 windows, 29 lie more than half over an SRAM, on the seed banks in
-the north-west corner and the decision banks in the east. Thirteen lie 9% to
-45% over one, mostly in the channels between the seed banks (column 2) and
-between the decision banks of each pair (column 17), and five lie over no
-SRAM: (3, 0), (13, 0) and (14, 0) on the south edge, (18, 6) on the east
-edge and (12, 11) on the north edge.
+Of the 72 windows, 30 lie more than half over an SRAM, 16 lie up to half
+over one, and 26 lie over no SRAM, at (column, row) (0, 0), (1, 0), (3, 0),
+(6, 0), (9, 0), (13, 0), (4, 1), (6, 2), (13, 2), (2, 3), (14, 3), (4, 4),
+(11, 4), (13, 4), (0, 5), (14, 5), (18, 5), (9, 6), (13, 6), (18, 6),
+(9, 7), (12, 8), (7, 9), (6, 11), (8, 11), (12, 11).

@@ -1,6 +1,80 @@
 Lakebed-DET releases
 ====================
 
+Release 1.2
+-----------
+
+Release 1.2 is the build of commit ``5730c07``. It mends the register
+handshake across resets, which changes the RTL, so the block was built again
+from synthesis in the frozen outline. ``make signoff`` on a clean checkout of
+that commit rebuilds the block from the RTL to the GDS, and its sign-off
+ended SIGNOFF PASS; the build and its sign-off are in the run record Build
+of the mended handshake, section Release build. Every project script passed on it, and
+``signoff run --release`` passed 29 checks.
+
+What changed
+~~~~~~~~~~~~
+
+- An access in flight when ``rst_n`` falls is carried out from its start
+  after the channel reset and then acknowledged, also where the channel side
+  had already served it. The port synchronizes ``rst_n`` itself, delivers
+  each acknowledge one ``reg_clk`` cycle after it arrives, holds it back
+  while it sees the channel reset, and afterwards requests the access again.
+  A fall in the last two ``reg_clk`` cycles before ``reg_ack`` is seen too
+  late, and the access then counts as finished before the reset (the
+  interface, section Where requests meet).
+- A channel reset that overlaps the end of a port reset no longer raises
+  ``reg_ack`` without a request or runs the last access again. Only the
+  channel side judges whether both resets came together, and the port
+  follows its flag.
+- An access takes one ``reg_clk`` cycle more, 4 to 5 cycles from acceptance
+  to ``reg_ack`` with no wait, within the 10 allowed.
+- The bench run ``test=reset_handshake`` sweeps ``rst_n`` across accesses and
+  across the end of a port reset (the run record Register handshake across
+  resets).
+- The interface and the specification state how the resets must come at
+  power-up, from which edge a sector start is taken after ``rst_n``, at which
+  edge a counted cycle begins, what a request does during a port reset, the
+  later ``dec_sector_end`` of a sector that ends during its seed load, and
+  what LMS does to the taps of a sector without usable signal.
+- The floorplan places the frozen core of the specification instead of
+  sizing it from each synthesis, and ``check_floorplan`` fails any other
+  outline. With this RTL synthesis gave 4% more cell area than at RTL
+  freeze, which had stepped the die past the frozen outline.
+- The ECO skips the tree builder's dummy loads when it mends clock pins,
+  repeats its slew upsizing until no driver changes so that a net beyond
+  the strongest driver is split, repairs slew in its second round too, on
+  the extracted wires of the first round's changes, and lets its
+  incremental global route pass a track of overflow to the detailed route.
+- The block has 70,547 cells against 67,450 (synthesis 68,724 against
+  65,955), +9.4 ps of setup slack at SS and +9.5 ps of hold slack at FF,
+  and 56.2 mW at TT (an estimate). The pins, the outline, the power grid
+  and the clock entry are those of release 1.1, and the views are written
+  anew.
+- ``layout_compare`` now holds a rebuild to the release 1.2 layout.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- Timing through the SRAMs, the power and the IR drop rest on the
+  typical-only SRAM views and are estimates. The SRAM cells of the GDS are
+  empty.
+- On the release 1.2 GDS sign-off's default draw of DRC windows and 6
+  seeded draws reached 156 of the 228 windows with no marker. The deck has
+  never run on the other 72 (31.6% of the die), 30 of them more than half
+  over an SRAM.
+- The block places 70,547 standard cells, against the early estimate of
+  about 50,000.
+- The Liberty models are calibrated for the specification's driver. With an
+  ``INVx1`` instead, a top reads the setup of ``rst_n`` up to 7.6 ps and
+  the output setup up to 7.4 ps better than the flat block at SS
+  (integration notes, section Timing margin), so time such ports flat.
+- The bench resolves the synchronizers at once, so the effect of a late
+  first flop on the handshake's windows is argued, not simulated.
+- Three survivors of the seeded mutant draws are argued, not proved, one of
+  them new in the handshake (the run record Other draws of the mutant
+  check).
+
 Release 1.1
 -----------
 

@@ -571,6 +571,81 @@ clock tree has 694 cells with the two entry buffers, 8 more than the 686 of
 that build, and the hold buffers are 685 (346 functional and 339 on shift
 paths), against 1,145 there.
 
+Release 1.2
+-----------
+
+Release 1.2 changes the RTL of the register handshake (``det_reg_port`` and
+``det_regs``). ``make cell_breakdown`` ran on the release 1.2 build of
+``5730c07`` on 27 December, first from that checkout, where it stopped on
+``cannot classify eco2_split_116257 (BUFx12f_ASAP7_75t_R)``, the first split
+buffer of the second ECO round, and then from a clean checkout of
+``64eb5b0``, which counts those buffers as repair buffers like the first
+round's. There it passed, and ``make cell_breakdown-negative`` failed the
+netlist with a register of no unit, as it must:
+
+.. code-block:: none
+
+   synthesis by unit         cells   flops   area um2
+   det_input                   232      65       34.0
+   det_bmu                   26046    1280     3130.3
+   det_acs                    7122     478      933.9
+   det_coef                  28544    2240     3250.5
+   det_traceback              2760     351      316.2
+   det_seed                   2772      38      260.7
+   det_regs                    364      51       43.1
+   det_reg_port                231      90       36.5
+   det_passthru                576     288       96.6
+   lakebed_det                  13       2        1.3
+   scan                          8       0        0.6
+   tie                           1       0        0.0
+   shared                       55       0        4.1
+   total                     68724    4883     8107.9
+
+   final by unit             cells   flops   area um2
+   det_input                   283      65       43.9
+   det_bmu                   26873    1280     3293.7
+   det_acs                    7140     478      977.1
+   det_coef                  27665    2240     3367.4
+   det_traceback              2786     351      347.9
+   det_seed                   2687      38      259.3
+   det_regs                    344      51       45.5
+   det_reg_port                367      90       54.7
+   det_passthru               1085     288      168.7
+   lakebed_det                  10       2        1.3
+   scan                        569       0       60.8
+   shared                       24       0        2.2
+   clock tree                  714       0      129.0
+   total                     70547    4883     8751.6
+
+   final by class            cells   flops   area um2
+   flop                       4883    4883     1782.4
+   clock gate                   19       0        5.8
+   logic                     53678       0     6083.9
+   logic inverter             5148       0      234.0
+   port buffer                 397       0       28.9
+   repair buffer              4793       0      391.3
+   repair clone                  1       0        0.2
+   hold buffer                 345       0       35.2
+   clock tree                  714       0      129.0
+   scan buffer                   8       0        0.6
+   scan logic                    8       0        0.6
+   scan repair buffer          186       0       22.2
+   scan hold buffer            366       0       37.3
+   tap                        2850       0       83.1
+   filler                   281758       0     7844.2
+   scan port buffer              1       0        0.2
+   total                    355155    4883    16678.9
+
+Synthesis gave 2,769 cells more than the netlist of releases 1.0 to 1.1
+(68,724 against 65,955). The units whose RTL changed account for 19 of
+them (``det_reg_port`` 231 against 212, with 4 more flops; ``det_regs`` 364
+in both). Most of the rest is in ``det_bmu`` (26,046 against 23,839) and
+``det_coef`` (28,544 against 28,007), whose RTL did not change: the netlist
+is flat, and ABC maps it differently as a whole when a small part changes.
+Which mapping choices moved was not traced. The final database holds 70,547
+cells, 3,097 more than release 1.1, with 714 clock tree cells (694 there)
+and 711 hold buffers (685 there).
+
 Not checked
 -----------
 

@@ -484,3 +484,23 @@ OpenROAD, with the utilization of the core in parentheses.
      - none reported
      - 0
      - 8,751.0 (58.2%)
+   * - Second ECO round by hand on the first round's database of the
+       ``8269cab`` build, with the ECO script of ``5730c07``
+     - Build of the mended handshake, section Second-round slew repair
+     - second round routed and extracted, no slew miss
+     - +9.4
+     - 0.0
+     - +11.3
+     - none reported
+     - 0
+     - not recorded
+   * - Release 1.2: ``make signoff`` on a clean checkout of ``5730c07``,
+       empty build folder, sign-off and the scripts side by side
+     - Build of the mended handshake, section Release build
+     - sign-off, SIGNOFF PASS
+     - +9.4
+     - 0.0
+     - +11.3
+     - none reported
+     - 0
+     - 8,751.6 (58.2%)

@@ -550,11 +550,11 @@ top_route-negative:
 	  echo "top_route-negative: FAIL, the top did not name the two stacked cells"; exit 1; \
 	fi
 
-# Final layout against release 1.0
+# Final layout against the last release
 # The GDS carries the date it was streamed, so it is compared by a digest
 # with its dates zeroed. The DEF carries none.
 SCRIPTS_GDS ?= build/flow/7_eco.gds
-LAYOUT_REFERENCE = runs/layout_1_1.sha256
+LAYOUT_REFERENCE = runs/layout_1_2.sha256
 LAYOUT_DIR = build/scripts/layout_compare
 LAYOUT_RUN = LAYOUT_REFERENCE=$(LAYOUT_REFERENCE) PYTHON=$(PYTHON) scripts/layout_compare.sh
 
