@@ -430,20 +430,20 @@ The block's own sign-off leaves the following to you.
 - Antennas. The platform has no antenna rules, and no antenna check ran.
 - DRC markers of the rules that stock ASAP7 blocks break too. Sign-off counts
   them without judging them, 16,602 in 15 rules in the default draw of
-  windows on the release 1.2 GDS and 15,917 to 17,788 in each of its 6 seeded draws
+  windows on the release 1.2 GDS and 15,917 to 17,788 in each of its 12 seeded draws
   (the run record Other draws of the DRC check), most of them in the via
   rules ``V4.M5.AUX.2``, ``V6.M7.AUX.2`` and ``V2.M3.AUX.2``.
-- DRC of 72 windows. Sign-off runs the DRC deck on 46 windows that it draws
+- DRC of 44 windows. Sign-off runs the DRC deck on 46 windows that it draws
   from a grid of 19 x 12 windows of 9.54 x 9.90 um over the die. On the GDS
-  of release 1.2 the default draw and 6 other draws (``--seed 1`` to
-  ``6``) reached 156 of the 228 windows and judged no marker there. The
-  deck never ran on the 72 windows below (31.6% of the die), so none of its
+  of release 1.2 the default draw and 12 other draws (``--seed 1`` to
+  ``12``) reached 184 of the 228 windows and judged no marker there. The
+  deck never ran on the 44 windows below (19.3% of the die), so none of its
   rules has been applied there. On the GDS of release 1.1, 13 draws had
   reached 181 windows, and on that of release 1.0.1, 31 draws 192; those
   layouts differ from this one in their cells and wires.
 
 The table of windows was printed by ``scripts/drc_windows.py`` from the
-output folders of the 7 draws on the release 1.2 GDS and its final DEF (the
+output folders of the 13 draws on the release 1.2 GDS and its final DEF (the
 run record Other draws of the DRC check, section Draws on the release 1.2
 GDS). Coordinates are in um from the
 south-west corner of the die, and the share is the part of the window's area
@@ -452,58 +452,33 @@ that lies over an SRAM.
 ====== ==== ======== ======== ======== ======== ========================== ======
 Column Row  x0 (um)  y0 (um)  x1 (um)  y1 (um)  SRAM                       Share
 ====== ==== ======== ======== ======== ======== ========================== ======
-0      0        0.00     0.00     9.54     9.90 none                           0%
-1      0        9.54     0.00    19.07     9.90 none                           0%
-3      0       28.61     0.00    38.14     9.90 none                           0%
-6      0       57.21     0.00    66.75     9.90 none                           0%
-9      0       85.82     0.00    95.35     9.90 none                           0%
 13     0      123.96     0.00   133.49     9.90 none                           0%
 16     0      152.56     0.00   162.10     9.90 u_traceback.u_bank3.u_ram     51%
 17     0      162.10     0.00   171.63     9.90 u_traceback.u_bank2.u_ram     17%
 18     0      171.63     0.00   181.17     9.90 u_traceback.u_bank2.u_ram     52%
-4      1       38.14     9.90    47.68    19.80 none                           0%
 16     1      152.56     9.90   162.10    19.80 u_traceback.u_bank3.u_ram     65%
 17     1      162.10     9.90   171.63    19.80 u_traceback.u_bank2.u_ram     22%
 18     1      171.63     9.90   181.17    19.80 u_traceback.u_bank2.u_ram     66%
-6      2       57.21    19.80    66.75    29.70 none                           0%
-13     2      123.96    19.80   133.49    29.70 none                           0%
 16     2      152.56    19.80   162.10    29.70 u_traceback.u_bank3.u_ram     65%
-17     2      162.10    19.80   171.63    29.70 u_traceback.u_bank2.u_ram     22%
 18     2      171.63    19.80   181.17    29.70 u_traceback.u_bank2.u_ram     66%
-2      3       19.07    29.70    28.61    39.60 none                           0%
-14     3      133.49    29.70   143.03    39.60 none                           0%
 16     3      152.56    29.70   162.10    39.60 u_traceback.u_bank3.u_ram     65%
 17     3      162.10    29.70   171.63    39.60 u_traceback.u_bank2.u_ram     22%
 18     3      171.63    29.70   181.17    39.60 u_traceback.u_bank2.u_ram     66%
-4      4       38.14    39.60    47.68    49.50 none                           0%
-11     4      104.89    39.60   114.42    49.50 none                           0%
-13     4      123.96    39.60   133.49    49.50 none                           0%
-0      5        0.00    49.50     9.54    59.40 none                           0%
-14     5      133.49    49.50   143.03    59.40 none                           0%
-18     5      171.63    49.50   181.17    59.40 none                           0%
-9      6       85.82    59.40    95.35    69.30 none                           0%
-13     6      123.96    59.40   133.49    69.30 none                           0%
 18     6      171.63    59.40   181.17    69.30 none                           0%
 0      7        0.00    69.30     9.54    79.20 u_seed.u_bank0.u_ram          30%
-2      7       19.07    69.30    28.61    79.20 u_seed.u_bank0.u_ram           4%
 4      7       38.14    69.30    47.68    79.20 u_seed.u_bank1.u_ram          45%
-9      7       85.82    69.30    95.35    79.20 none                           0%
-17     7      162.10    69.30   171.63    79.20 u_traceback.u_bank0.u_ram     10%
 0      8        0.00    79.20     9.54    89.10 u_seed.u_bank0.u_ram          66%
 1      8        9.54    79.20    19.07    89.10 u_seed.u_bank0.u_ram         100%
 2      8       19.07    79.20    28.61    89.10 u_seed.u_bank0.u_ram           9%
 3      8       28.61    79.20    38.14    89.10 u_seed.u_bank1.u_ram          77%
 4      8       38.14    79.20    47.68    89.10 u_seed.u_bank1.u_ram          98%
-12     8      114.42    79.20   123.96    89.10 none                           0%
 16     8      152.56    79.20   162.10    89.10 u_traceback.u_bank1.u_ram     65%
 17     8      162.10    79.20   171.63    89.10 u_traceback.u_bank0.u_ram     22%
 18     8      171.63    79.20   181.17    89.10 u_traceback.u_bank0.u_ram     66%
 0      9        0.00    89.10     9.54    99.00 u_seed.u_bank0.u_ram          66%
 1      9        9.54    89.10    19.07    99.00 u_seed.u_bank0.u_ram         100%
 2      9       19.07    89.10    28.61    99.00 u_seed.u_bank0.u_ram           9%
-3      9       28.61    89.10    38.14    99.00 u_seed.u_bank1.u_ram          77%
 4      9       38.14    89.10    47.68    99.00 u_seed.u_bank1.u_ram          98%
-7      9       66.75    89.10    76.28    99.00 none                           0%
 16     9      152.56    89.10   162.10    99.00 u_traceback.u_bank1.u_ram     65%
 17     9      162.10    89.10   171.63    99.00 u_traceback.u_bank0.u_ram     22%
 0      10       0.00    99.00     9.54   108.90 u_seed.u_bank0.u_ram          66%
@@ -517,17 +492,12 @@ Column Row  x0 (um)  y0 (um)  x1 (um)  y1 (um)  SRAM                       Share
 0      11       0.00   108.90     9.54   118.80 u_seed.u_bank0.u_ram          52%
 1      11       9.54   108.90    19.07   118.80 u_seed.u_bank0.u_ram          78%
 4      11      38.14   108.90    47.68   118.80 u_seed.u_bank1.u_ram          77%
-6      11      57.21   108.90    66.75   118.80 none                           0%
-8      11      76.28   108.90    85.82   118.80 none                           0%
 12     11     114.42   108.90   123.96   118.80 none                           0%
-15     11     143.03   108.90   152.56   118.80 u_traceback.u_bank1.u_ram     18%
 16     11     152.56   108.90   162.10   118.80 u_traceback.u_bank1.u_ram     51%
 17     11     162.10   108.90   171.63   118.80 u_traceback.u_bank0.u_ram     17%
 18     11     171.63   108.90   181.17   118.80 u_traceback.u_bank0.u_ram     52%
 ====== ==== ======== ======== ======== ======== ========================== ======
 
-Of the 72 windows, 30 lie more than half over an SRAM, 16 lie up to half
-over one, and 26 lie over no SRAM, at (column, row) (0, 0), (1, 0), (3, 0),
-(6, 0), (9, 0), (13, 0), (4, 1), (6, 2), (13, 2), (2, 3), (14, 3), (4, 4),
-(11, 4), (13, 4), (0, 5), (14, 5), (18, 5), (9, 6), (13, 6), (18, 6),
-(9, 7), (12, 8), (7, 9), (6, 11), (8, 11), (12, 11).
+Of the 44 windows, 29 lie more than half over an SRAM, 12 lie up to half
+over one, and 3 lie over no SRAM, at (column, row) (13, 0), (18, 6),
+(12, 11).

@@ -59,9 +59,9 @@ What stays open
 - Timing through the SRAMs, the power and the IR drop rest on the
   typical-only SRAM views and are estimates. The SRAM cells of the GDS are
   empty.
-- On the release 1.2 GDS sign-off's default draw of DRC windows and 6
-  seeded draws reached 156 of the 228 windows with no marker. The deck has
-  never run on the other 72 (31.6% of the die), 30 of them more than half
+- On the release 1.2 GDS sign-off's default draw of DRC windows and 12
+  seeded draws reached 184 of the 228 windows with no marker. The deck has
+  never run on the other 44 (19.3% of the die), 29 of them more than half
   over an SRAM.
 - The block places 70,547 standard cells, against the early estimate of
   about 50,000.

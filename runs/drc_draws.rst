@@ -239,19 +239,20 @@ Draws on the release 1.2 GDS
 ----------------------------
 
 Release 1.2 is built again from new RTL, so its cells and wires differ from
-those of release 1.1. Seeds 1 to 6 ran on the GDS of the release 1.2 build
+those of release 1.1. Seeds 1 to 12 ran on the GDS of the release 1.2 build
 of ``5730c07`` (``7_eco.gds``, ``6fd3c396`` by ``scripts/gds_digest.py``
-with its dates zeroed), three at a time from that build's checkout, each with
-its own output folder, on 27 December from 03:59 UTC, beside the build's
-scripts and the release run of sign-off::
+with its dates zeroed), three at a time from that build's checkout (seeds 7 to
+12 six at a time), each with its own output folder, on 27 December from
+03:59 to 05:15 UTC, beside the build's scripts and the release run of
+sign-off::
 
     signoff run signoff/lakebed_det.toml --only drc --seed N -j 2 --out DIR
 
-All 6 passed, in 1262 to 1389 s each. The unjudged markers in the 15
+All 12 passed, in 1188 to 1389 s each. The unjudged markers in the 15
 rules ranged from 15,917 to 17,788 a draw, and the build's default draw had
 16,602, 5,609 of them in ``V4.M5.AUX.2``, 3,150 in ``V6.M7.AUX.2`` and
 2,731 in ``V2.M3.AUX.2``. ``scripts/drc_windows.py`` then read the build's
-default draw and the 6 folders with the build's DEF (two jobs, folder
+default draw and the 12 folders with the build's DEF (three jobs, folder
 paths shortened):
 
 .. code-block:: none
@@ -263,27 +264,33 @@ paths shortened):
    drc_windows: DIR_4, 46 windows, 135 drawn so far
    drc_windows: DIR_5, 46 windows, 149 drawn so far
    drc_windows: DIR_6, 46 windows, 156 drawn so far
-   drc_windows: 7 draws, 156 of 228 windows drawn (68.4%), 72 never drawn (31.6%), 30 of them more than half over an SRAM
+   drc_windows: DIR_7, 46 windows, 166 drawn so far
+   drc_windows: DIR_8, 46 windows, 172 drawn so far
+   drc_windows: DIR_9, 46 windows, 174 drawn so far
+   drc_windows: DIR_10, 46 windows, 176 drawn so far
+   drc_windows: DIR_11, 46 windows, 181 drawn so far
+   drc_windows: DIR_12, 46 windows, 184 drawn so far
+   drc_windows: 13 draws, 184 of 228 windows drawn (80.7%), 44 never drawn (19.3%), 29 of them more than half over an SRAM
 
 .. code-block:: none
 
-   Draws of each window, north at the top, '.' never drawn (7 draws)
+   Draws of each window, north at the top, '.' never drawn (13 draws)
 
            0  1  2  3  4  5  6  7  8  9 10 11 12 13 14 15 16 17 18
-      11   .  .  1  1  .  1  .  1  .  2  2  1  .  2  2  .  .  .  .
-      10   .  .  .  .  .  1  3  3  1  2  3  2  2  1  1  1  .  .  .
-       9   .  .  .  .  .  1  1  .  1  1  2  1  3  2  3  1  .  .  1
-       8   .  .  .  .  .  1  2  2  2  3  2  2  .  3  2  1  .  .  .
-       7   .  1  .  1  .  2  3  2  1  .  1  3  3  3  2  1  3  .  1
-       6   2  4  1  1  4  2  1  4  3  .  1  2  4  .  2  3  1  2  .
-       5   .  3  3  4  3  2  2  1  4  5  1  3  3  2  .  1  2  1  .
-       4   2  3  2  2  .  3  5  4  4  2  4  .  1  .  2  2  1  1  2
-       3   3  2  .  2  2  1  2  1  2  1  2  3  5  1  .  2  .  .  .
-       2   3  1  1  3  3  2  .  3  2  2  2  4  2  .  3  1  .  .  .
-       1   1  2  3  2  .  3  2  2  1  4  2  2  3  1  1  1  .  .  .
-       0   .  .  3  .  1  2  .  2  1  .  4  1  1  .  1  1  .  .  .
+      11   .  .  1  1  .  3  1  3  1  3  3  3  .  2  2  2  .  .  .
+      10   .  .  .  .  .  3  3  5  1  4  4  3  2  2  2  2  .  .  .
+       9   .  .  .  1  .  3  6  2  3  6  3  1  4  7  4  1  .  .  1
+       8   .  .  .  .  .  2  2  3  5  5  4  4  1  5  5  2  .  .  .
+       7   .  1  1  1  .  4  4  4  3  2  1  6  4  3  5  2  4  1  2
+       6   2  6  3  2  6  5  4  8  6  1  4  4  6  3  4  5  2  3  .
+       5   3  3  4  6  6  2  4  2  5  7  1  4  8  3  2  2  2  2  1
+       4   3  4  4  5  3  3  8  4  8  4  6  1  3  3  5  4  1  1  2
+       3   4  3  1  4  4  3  2  4  3  2  4  5  8  3  4  2  .  .  .
+       2   4  2  2  4  4  5  2  4  4  4  4  6  2  1  6  1  .  1  .
+       1   1  6  5  2  2  5  5  2  1  5  4  3  3  2  5  2  .  .  .
+       0   3  1  4  1  3  2  1  4  3  2  5  2  2  .  1  2  .  .  .
 
-The map differs from that of the release 1.1 GDS, so a seed does not draw
-the same windows on both layouts. The 72 windows never drawn on this GDS
+The map differs from that of the release 1.1 GDS in some windows, so a
+seed does not draw exactly the same windows on both layouts. The 44 windows never drawn on this GDS
 are listed in the Lakebed-DET integration, section What you must check at
-the SoC. Seeds beyond 6 were not run on it.
+the SoC. Seeds beyond 12 were not run on it.
