@@ -170,14 +170,14 @@ flow check or the run record that covers it.
        sign-off ``clocks port_skew``.
    * - R16
      - medium
-     - The revision placed all 86 ``reg_clk`` registers behind the three
+     - The revision placed every ``reg_clk`` register behind the three
        gates. A reset synchronizer behind a gate whose enable includes the
        synchronized reset would never leave the unknown state after power-up.
-     - The text was wrong, not the design. The six synchronizer flops of
-       ``reg_clk`` (reset, acknowledge, channel reset) are ungated, and the
-       specification now says so.
+     - The text was wrong, not the design. The eight synchronizer flops of
+       ``reg_clk`` (port reset, channel reset, acknowledge, clear) are
+       ungated, and the specification says so.
      - ``make xcheck`` (four-state simulation after reset); the tree log,
-       ``reg_clk_entry_regs`` with 6 sinks.
+       ``reg_clk_entry_regs`` with 8 sinks.
    * - R17
      - minor
      - The revision said no clock net drives more than about 60 um after the

@@ -342,7 +342,9 @@ Resets
 ------
 
 Each reset must be low for at least 16 ``clk`` cycles and 4 ``reg_clk``
-cycles. At power-up both resets must be low together for at least that
+cycles. The outcomes of the register handshake across resets, given under
+Where requests meet, hold with ``clk`` at 937.5 MHz and ``reg_clk`` at
+200 MHz. At power-up both resets must be low together for at least that
 length, because each reset alone keeps the register handshake, whose state is
 random until then. After ``rst_n`` rises, ``dec_valid``, ``dec_sector_end`` and
 ``dec_bits`` are low (``dec_bits`` keeps its last value while ``dec_valid`` is

@@ -507,9 +507,9 @@ from the net ahead of the nearest leaf of the ungated tree. The SRAM buffers
 are hung on before the splits, so a branch that they slow down is split like
 any other.
 
-``reg_clk`` has six ungated registers, its reset, acknowledge and
-channel-reset synchronizers, on a branch of their own, and the other 80
-behind its three gates.
+``reg_clk`` has eight ungated registers, its port-reset, channel-reset,
+acknowledge and clear synchronizers, on a branch of their own, and the other
+82 behind its three gates.
 
 Transition limit
 ~~~~~~~~~~~~~~~~
